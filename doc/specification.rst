@@ -229,6 +229,9 @@ strobe that finds the hold full is dropped and sets the sticky bit
 conditions hold, and goes before a newly registered strobe, which then
 moves into the hold. ``base`` takes ``B`` at band start.
 
+A band whose rows never arrive waits for them. Only the rows, or a core
+reset, end the wait.
+
 The band ends in the cycle that issues the last lane of row 23. The next
 band can start one cycle later, once the first records of its set are
 ready.
@@ -370,7 +373,8 @@ A reset of one domain alone does the following.
 * ``core_rst_n`` alone: the band, the held strobe, the writer, the write
   buffer, ``rows_done``, the record and coordinate queues, the FIFO, the
   set state (active set 0, nothing committed) and the sticky status clear.
-  Line buffer and tile store contents are kept. ``bm_tready`` and
+  Line buffer and tile store contents are kept, except that a reset
+  asserted in the cycle of a write can corrupt the word being written. ``bm_tready`` and
   ``mf_valid`` are low and strobes are ignored while the reset is asserted
   and until the synchronizer releases it. An APB access that needs the
   core domain ends with PSLVERR while the core is in reset.
@@ -470,7 +474,10 @@ committed set (section 4.3) when no band is active, or at band end
 otherwise. The committed set becomes active at the first band start after
 that refill has fetched its first two records, and the old active set then
 becomes the open set. A strobe that arrives during the refill waits for it,
-which adds at most five cycles to its latency. STATUS shows the active set
+which adds at most five cycles to its latency. This is the one case in
+which a strobe without a line-buffer conflict can take more than 12 cycles
+(at most 17). It is a conflict on the record queue, and software avoids it
+by committing at least 100 ns before the strobe. STATUS shows the active set
 and whether a commit is pending.
 
 7. Requests that meet

@@ -1,0 +1,157 @@
+.. ===========================================================================
+.. design_review.rst : design review findings and their cover
+.. ===========================================================================
+
+=============================================
+Exposure Frame Generator (efg): Design Review
+=============================================
+
+1. Findings
+===========
+
+The plan was reviewed twice by reading alone, working concrete cases through
+it step by step, and nothing was run for either review. The findings of the
+first review are DR-1 to DR-10, and those of the second are R2-1 to R2-5.
+Each finding is listed in the following table with its failing case, its
+severity, the fix and the test or run that covers it. A cover marked "not
+built yet" names a run that does not exist so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The read window started at lane 0's row. A tile whose Y falls by 1/50
+       row per mirror issued two lanes at each row step, and a row took 192
+       cycles instead of 160.
+     - serious
+     - The window starts one row above lane 0's row when lane 0's tile has
+       Ay < 0.
+     - workload, with a steep tile tilted each way (row_overhead_pct at most
+       10 for each sign, issue trace equal to the model)
+   * - DR-2
+     - A lane at row B+31 needed row B+32, whose slot still held row B, and
+       was carried forever. A lane below B could read a slot already
+       rewritten. X = 2047 with a fraction, or a negative X, addressed a word
+       outside the buffer.
+     - serious
+     - Coordinates are clamped in the displacement unit, with a sticky
+       status bit. The base row moves at band start, and a strobe during a
+       band is held one deep. The clamp limits were corrected by R2-5.
+     - clamp (tiles reaching B+31, B-1, X = -1 and X = 2047.5, bitmap stream
+       full across the strobe, assertion that no write reaches a row the
+       band can read)
+   * - DR-3
+     - At 13 lanes a carried group that ended a row completed two words in
+       one issue, so seven words met six free entries with mf_ready low. 9,
+       11 and 14 lanes failed the same way.
+     - serious
+     - LANES is one of 8, 10, 12, 15 or 16.
+     - backpressure (mf_ready low across a row end after a carried group,
+       assertion that the FIFO never holds more than 16 words)
+   * - DR-4
+     - With one tile record in use per cycle, a 32-mirror tile gave 12, 12
+       and 8 coordinates, and a conflict-free row took 180 cycles.
+     - serious
+     - The current and next records are both held, and each lane takes its
+       own record and threshold.
+     - conflict_free (60 tiles per row, conflict_free_extra_cycles = 0)
+   * - DR-5
+     - A stop gated by the new hysteresis flop came a cycle late and lost a
+       word with mf_ready low. Without a kept stop net the change covered the
+       whole issue loop, far over 200 instances.
+     - serious
+     - The stop is combinational from the FIFO count register in its own
+       module, with a kept output net.
+     - late-change bench at 5 to 8 free entries with mf_ready low and
+       toggling, and a dry run of the change that counts instances (not
+       built yet)
+   * - DR-6
+     - A hysteresis flop on a gated FIFO leaf stopped clocking once pushes
+       stopped, so issue never resumed.
+     - serious
+     - The leaf is chosen by query among ungated core_clk leaves off the
+       SRAM branch.
+     - late-change bench on the changed netlist (stop, idle 20 cycles,
+       resume at exactly 8 free) and a trace of the new flop's clock pin
+       (not built yet)
+   * - DR-7
+     - With the macro columns flush to the west edge, the ``bm_`` pins faced
+       398 um of macro, and 36 pin nets and 64 write-data nets had only the
+       82 tracks of the gap between the columns.
+     - serious
+     - The macro columns start about 60 um from the west edge, and the
+       writer sits in that column with the ``bm_`` pins in front of it.
+     - flow/check_floorplan.tcl (no pin faces a macro), global route (no
+       overflow in the west column), sign-off port budgets (``bm_`` at 3.9 ns)
+   * - DR-8
+     - An APB write to tile 0 just before the strobe could land after the
+       prefetch, and 256 mirrors used old coefficients.
+     - minor
+     - A set is committed by an APB write, later writes to it end with
+       PSLVERR, and the prefetch starts at the commit.
+     - apb (TILE_HI writes in each of five cycles before and after a commit,
+       PSLVERR checked)
+   * - DR-9
+     - 64 read-register scan flops of 16.8 um need 1,075 um against a 784 um
+       pin edge.
+     - minor
+     - The read registers stand in two rows along each pin edge.
+     - flow/check_floorplan.tcl (all 512 placed legally), sign-off setup at
+       slow (D2 slack at least 1.5 ns)
+   * - DR-10
+     - The slow Liberty gives 1.06 to 1.09 ns hold on A_DIN and A_BM and up
+       to 1.38 ns on A_ADDR. A write-data flop 20 um from its pin missed hold
+       by about 0.3 ns at slow and 0.15 ns at fast.
+     - minor
+     - The SRAM clock branch arrives 0.5 to 1.0 ns early at slow, and up to
+       500 hold delay cells are budgeted.
+     - sign-off hold at slow and fast on every A_DIN, A_BM and A_ADDR pin
+   * - R2-1
+     - The Y equation had no base row and B was not derived from
+       step_index. One tile set at base 100 showed bitmap row 100 on all 24
+       mirror rows.
+     - serious
+     - Y = B + Y0 + Ay.u + By.v with signed Y0, and B = step_index.
+     - base_rows (one tile set at several base rows)
+   * - R2-2
+     - After a 1,000-row bitmap ending at base 968, row 0 of the next bitmap
+       found no free slot, and the strobe for base 0 freed none, so the
+       block hung.
+     - serious
+     - bm_tuser starts a bitmap. Once the band has ended and no strobe is
+       held, it restarts the rows at 0 and frees every slot.
+     - restart (second bitmap loaded before its first strobe)
+   * - R2-3
+     - A reset of one domain asynchronously cleared crossing state that the
+       running domain was sampling, so a tile write could corrupt another
+       word and an APB flop could go metastable. No minimum reset length
+       was given.
+     - serious
+     - The other domain's reset enters as a synchronized level that clears
+       synchronously. Payload is not reset. Each reset lasts at least
+       100 ns.
+     - reset_core, reset_apb and reset_both (minimum length, mid-traffic,
+       each cycle of a crossing transfer), sign-off crossing check
+   * - R2-4
+     - A set committed just before a band start was used before its first
+       record had been fetched, so the first groups mixed old and new
+       terms.
+     - serious
+     - A commit starts a refill, and a band starts only when the first two
+       records are ready, five cycles after the refill starts. The set
+       becomes active at that band start.
+     - latency (commit in each of the cycles before the strobe), apb
+   * - R2-5
+     - The X and Y clamps followed different rules. A mirror at Y = B+30.5
+       between rows 0 and 15 gray read 0 instead of 7.5, and X = 2047 took
+       column 2048 as its neighbor.
+     - minor
+     - Whole values are clamped to X in [0, 2047] and Y in [B, B+31]. At an
+       upper limit the edge pixel is its own second neighbor.
+     - clamp (Y = B+30.5, Y = B+33.25 and X = 2047.5 against the model)
