@@ -243,9 +243,11 @@ The record fetcher reads the active set in band order (row 0 tiles 0 to 59,
 row 1 tiles 0 to 59, ... row 8 tiles 60 to 119, ...) two words per tile, one
 read per cycle, into a record queue of four records. A refill of the queue
 starts at band end, at a commit that reaches the core domain, and at reset
-release. It first discards what is queued. The first two records of a band
-are ready exactly five cycles after the refill starts; a band cannot start
-earlier. With the queue sizes here the fetcher keeps ahead of the
+release. It first discards what is queued. The refill starts at the edge ``R``
+that ends the band's last issue cycle, registers the commit, or releases
+the reset. Reads go out in cycles ``R`` to ``R+3``, the first two records
+are ready after edge ``R+5``, and a band can start at edge ``R+6`` at the
+earliest. With the queue sizes here the fetcher keeps ahead of the
 coordinate generator for the whole band.
 
 The coordinate generator computes one block of 12 coordinates per cycle,
@@ -474,9 +476,9 @@ committed set (section 4.3) when no band is active, or at band end
 otherwise. The committed set becomes active at the first band start after
 that refill has fetched its first two records, and the old active set then
 becomes the open set. A strobe that arrives during the refill waits for it,
-which adds at most five cycles to its latency. This is the one case in
+which adds at most six cycles to its latency. This is the one case in
 which a strobe without a line-buffer conflict can take more than 12 cycles
-(at most 17). It is a conflict on the record queue, and software avoids it
+(at most 18). It is a conflict on the record queue, and software avoids it
 by committing at least 100 ns before the strobe. STATUS shows the active set
 and whether a commit is pending.
 

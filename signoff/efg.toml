@@ -1,0 +1,33 @@
+# ============================================================================
+# efg.toml : sign-off configuration of the base revision
+# ============================================================================
+include = "signoff/efg.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/efg/1_synth.v"
+odb   = "build/efg/6_final.odb"
+gds   = "build/efg/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/efg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/efg_shift.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["func"]
+reason = "asynchronous resets, released through two-flop reset synchronizers"
