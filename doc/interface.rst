@@ -57,7 +57,7 @@ step_strobe       in   1     core_clk    --               3.5 in
 step_index        in   16    core_clk    --               3.5 in
 mf_ready          in   1     core_clk    --               5.65 in
 mf_valid          out  1     core_clk    0                5.65 out
-mf_states         out  12    core_clk    not reset        5.65 out
+mf_states         out  8     core_clk    not reset        5.65 out
 mf_row_end        out  1     core_clk    not reset        5.65 out
 mf_band_end       out  1     core_clk    not reset        5.65 out
 test_mode         in   1     static      --               case analysis
@@ -259,7 +259,7 @@ read of a write-only register returns 0. Both end without error.
 ======  ===========  ======  ====  ============  ==========================
 Offset  Name         Access  Side  Reset         Cleared by
 ======  ===========  ======  ====  ============  ==========================
-0x000   ID           R       APB   0x0EF6_000C   constant
+0x000   ID           R       APB   0x0EF6_0008   constant
 0x004   STATUS       R/W1C   core  0x0000_0000   core_rst_n
 0x008   TILE_ADDR    R/W     APB   0x0000_0000   apb_presetn
 0x00C   TILE_LO      R/W     APB   0x0000_0000   apb_presetn
@@ -275,7 +275,7 @@ ignore writes.
 Register     Bits     Field            Meaning
 ===========  =======  ===============  ====================================
 ID           31:16    BLOCK            0x0EF6
-ID           15:0     LANES            12
+ID           15:0     LANES            8
 STATUS       0        BAND_ACTIVE      a band is active
 STATUS       1        STROBE_HELD      a strobe is held
 STATUS       2        ACTIVE_SET       set read by the displacement unit

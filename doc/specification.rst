@@ -23,9 +23,10 @@ further SRAMs. An issue controller reads the line buffer for a group of
 bilinearly and thresholds the result. The states leave on the east edge
 through a 16-entry FIFO. An APB slave on the north edge loads tile sets.
 
-The lane count is a parameter. It is 12 in this implementation, chosen at
-the first synthesis (section 11). A row then takes 160 cycles without
-conflicts.
+The lane count is a parameter, accepted from 8 to 16 where it divides
+1,920. It is 8 in this implementation, the value whose first synthesis
+came nearest the planned 31,000 cells (27,363 cells at 8 lanes, 35,853 at
+10 and 40,405 at 12). A row then takes 240 cycles without conflicts.
 
 1.1 Parameters
 --------------
@@ -35,10 +36,10 @@ The fixed sizes are given in the following table.
 ============================  ======  =====================================
 Name                          Value   Meaning
 ============================  ======  =====================================
-``LANES``                     12      mirrors decided per cycle
+``LANES``                     8       mirrors decided per cycle
 ``MIRRORS``                   1920    mirrors per row
 ``BAND_ROWS``                 24      mirror rows per band
-``WORDS``                     160     output words per row (1920 / LANES)
+``WORDS``                     240     output words per row (1920 / LANES)
 ``BITMAP_COLUMNS``            2048    pixels per bitmap row
 ``RESIDENT_ROWS``             32      bitmap rows held in the line buffer
 ``TILE_WIDTH``, ``HEIGHT``    32, 8   mirrors per tile
@@ -136,9 +137,9 @@ mirror on, and one above 3,840 turns every mirror off.
 2.5 Output word
 ---------------
 
-Word ``j`` (0 to 159) of a row carries mirrors ``12j`` to ``12j+11``, mirror
-``12j+i`` on ``mf_states[i]``. ``mf_row_end`` is high with word 159 of every
-row, and ``mf_band_end`` with word 159 of row 23. Words leave in mirror
+Word ``j`` (0 to 239) of a row carries mirrors ``8j`` to ``8j+7``, mirror
+``8j+i`` on ``mf_states[i]``. ``mf_row_end`` is high with word 239 of every
+row, and ``mf_band_end`` with word 239 of row 23. Words leave in mirror
 order, row by row.
 
 3. Memories
@@ -250,8 +251,8 @@ are ready after edge ``R+5``, and a band can start at edge ``R+6`` at the
 earliest. With the queue sizes here the fetcher keeps ahead of the
 coordinate generator for the whole band.
 
-The coordinate generator computes one block of 12 coordinates per cycle,
-block ``J = 160 r + j`` holding mirrors ``12j`` to ``12j+11`` of band row
+The coordinate generator computes one block of 8 coordinates per cycle,
+block ``J = 240 r + j`` holding mirrors ``8j`` to ``8j+7`` of band row
 ``r``, from the current and the next record, so a block that straddles a
 tile seam costs no cycle. It takes two cycles. Block ``J`` of a band that
 starts at edge ``S`` (the edge that sets the band active) is available to
@@ -264,7 +265,7 @@ controller back after the start.
 
 The issue controller holds the group state: band row ``r``, group start
 ``g`` (the first mirror not yet issued in the row) and the coordinates of
-lanes ``i = 0`` to 11 for mirrors ``g + i``. A lane is valid when
+lanes ``i = 0`` to 7 for mirrors ``g + i``. A lane is valid when
 ``g + i <= 1919``; groups never cross a row end. The group state is loaded
 one cycle after the blocks it needs are available, so the first group of a
 band issues in the cycle after edge ``S + 4``.
@@ -322,7 +323,7 @@ D5     Threshold and packing                       FIFO entry
 
 A write granted in D0 reaches its macro at the end of D1, like a read. A
 word whose last mirror is issued in D0 is pushed into the FIFO at the end
-of D5. Because 12 divides 1,920 and groups never cross a row end, one issue
+of D5. Because 8 divides 1,920 and groups never cross a row end, one issue
 completes at most one word. With at most six words issued or in flight
 when the decision sees six free entries, the FIFO cannot overflow.
 
@@ -426,7 +427,7 @@ step_strobe         in    1      core_clk    step strobe, one cycle
 step_index          in    16     core_clk    base row of the band
 mf_valid            out   1      core_clk    word valid
 mf_ready            in    1      core_clk    word taken
-mf_states           out   12     core_clk    mirror states
+mf_states           out   8      core_clk    mirror states
 mf_row_end          out   1      core_clk    last word of a row
 mf_band_end         out   1      core_clk    last word of the band
 test_mode           in    1      static      test mode
@@ -449,7 +450,7 @@ following table.
 ======  ===========  ======  ====  ===================================================
 Offset  Name         Access  Side  Fields
 ======  ===========  ======  ====  ===================================================
-0x000   ID           R       APB   0x0EF6_000C (block code, LANES)
+0x000   ID           R       APB   0x0EF6_0008 (block code, LANES)
 0x004   STATUS       R/W1C   core  [0] BAND_ACTIVE, [1] STROBE_HELD, [2] ACTIVE_SET,
                                    [3] COMMIT_PENDING, [4] CLAMP_X, [5] CLAMP_Y,
                                    [6] OVERRUN, [7] FRAME_ERR; bits 4 to 7 sticky,
@@ -532,4 +533,4 @@ harder. It loads rows 0 to 27, starts a band at base row 0 with tiles
 that slope by 1/51 to 1/43 row per mirror in both directions across 60
 distinct tiles per row, and streams rows 28 to 31 at one beat a cycle
 while the band runs. The band must take at most 10% more cycles than
-24 x 160.
+24 x 240.

@@ -13,7 +13,7 @@ from dataclasses import dataclass, field
 # Sizes
 # =============================================================================
 
-LANES           = 12
+LANES           = 8
 MIRRORS         = 1920
 BAND_ROWS       = 24
 WORDS           = MIRRORS // LANES
@@ -665,7 +665,7 @@ class Efg:
         return accepted is not None, decision, popped, loaded
 
 
-def run_case(case, limit=400000):
+def run_case(case, limit=400000, observe=None):
     efg = Efg(case)
     strobes = {cycle: index for cycle, index in case.strobes}
     last_strobe = max(strobes) if strobes else -1
@@ -689,6 +689,10 @@ def run_case(case, limit=400000):
             beat = Beat(case.beats[beat_index], first, beat_index % BEATS_PER_ROW == BEATS_PER_ROW - 1,
                         beat_index)
         strobe = (strobes[n], n) if n in strobes else None
+
+        # registered state before edge n, for unit-level benches
+        if observe is not None:
+            observe(n, efg)
 
         accepted, decision, popped, loaded = efg.clock(n, beat, strobe, ready[n])
 

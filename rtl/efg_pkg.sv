@@ -7,7 +7,7 @@ package efg_pkg;
   // ==========================================================================
   // Sizes
   // ==========================================================================
-  localparam int LANES          = 12;
+  localparam int LANES          = 8;
   localparam int MIRRORS        = 1920;
   localparam int BAND_ROWS      = 24;
   localparam int WORDS          = MIRRORS / LANES;

@@ -31,3 +31,8 @@ scheme = "reset"
 from   = ["core_rst_n", "apb_presetn"]
 modes  = ["func"]
 reason = "asynchronous resets, released through two-flop reset synchronizers"
+
+[[extra_bench]]
+top      = "efg_issue_tb"
+files    = ["tb/efg_issue_tb.sv"]
+plusargs = ["+case=workload", "+case=conflict_free", "+case=backpressure", "+case=clamp"]

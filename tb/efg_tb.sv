@@ -9,15 +9,15 @@ module efg_tb;
   // ==========================================================================
   // Sizes and register map
   // ==========================================================================
-  localparam int          LANES          = 12;
-  localparam int          WORDS          = 160;
+  localparam int          LANES          = 8;
+  localparam int          WORDS          = 240;
   localparam int          BAND_ROWS      = 24;
   localparam int          BAND_WORDS     = WORDS * BAND_ROWS;
   localparam int          TILES          = 180;
   localparam int          TILE_WORDS     = 2 * TILES;
   localparam int          ROW_BEATS      = 256;
   localparam int          MAX_BEATS      = 128 * ROW_BEATS;
-  localparam int          MAX_EXPECT     = 16384;
+  localparam int          MAX_EXPECT     = 24576;
   localparam int          MAX_STROBES    = 32;
   localparam int          APB_TIMEOUT    = 200;
   localparam int          BAND_TIMEOUT   = 40000;

@@ -83,7 +83,7 @@ def steep_tiles(rng):
     return words
 
 
-def identity_tiles(rng, by=4096, y_step=128, ay_low=8, ay_high=8, x_jump_last=0):
+def identity_tiles(rng, by=4096, y_step=128, ay_low=8, ay_high=8, x_jump_last=0, ax_last=0):
     words = []
     for tile_row_index in range(3):
         row = tile_row(x_start=q4(64.5),
@@ -97,6 +97,9 @@ def identity_tiles(rng, by=4096, y_step=128, ay_low=8, ay_high=8, x_jump_last=0)
             x_word = row[-2]
             x0 = model.to_signed(x_word >> 48, 16) + q4(x_jump_last)
             row[-2] = ((x0 & 0xFFFF) << 48) | (x_word & ((1 << 48) - 1))
+        if ax_last:
+            x_word = row[-2]
+            row[-2] = (x_word & ~(0xFFFF << 32)) | ((ax_last & 0xFFFF) << 32)
         words += row
     return words
 
@@ -168,20 +171,21 @@ def case_latency(rng):
 
 
 def case_backpressure(rng):
-    case = model.Case(tiles=identity_tiles(rng, x_jump_last=20), beats=random_bitmap(rng, 26))
+    case = model.Case(tiles=identity_tiles(rng, ax_last=3 * 4096), beats=random_bitmap(rng, 26))
     probe = model.run_case(case)
     strobe = resident_edge(probe, 26) + 40
     case.strobes = [(strobe, 0)]
     case.ready_mode = 1
 
     # Drop mf_ready so that issue stops right after the row-end group of row 0.
-    for low in range(strobe + 140, strobe + 175):
+    for low in range(strobe + model.WORDS - 20, strobe + model.WORDS + 15):
         case.ready_a = low
         case.ready_b = low + 500
         result = model.run_case(case)
         trace = result.trace
         for n, word in enumerate(trace[:-1]):
-            if word >> 127 and (word >> 111) & 0x7FF == 1912 and (word >> 122) & 31 == 0 and (word >> 107) & 15:
+            group = (word >> 111) & 0x7FF
+            if word >> 127 and group % model.LANES and group > model.MIRRORS - model.LANES and (word >> 122) & 31 == 0 and (word >> 107) & 15:
                 if (trace[n + 1] >> 107) & 15 == 0:
                     return case
                 break
@@ -189,7 +193,7 @@ def case_backpressure(rng):
 
 
 def case_backpressure_toggle(rng):
-    case = model.Case(tiles=identity_tiles(rng, x_jump_last=20), beats=random_bitmap(rng, 26))
+    case = model.Case(tiles=identity_tiles(rng, ax_last=3 * 4096), beats=random_bitmap(rng, 26))
     probe = model.run_case(case)
     strobe = resident_edge(probe, 26) + 40
     case.strobes = [(strobe, 0)]
