@@ -57,9 +57,9 @@ step_strobe       in   1     core_clk    --               3.5 in
 step_index        in   16    core_clk    --               3.5 in
 mf_ready          in   1     core_clk    --               5.65 in
 mf_valid          out  1     core_clk    0                5.65 out
-mf_states         out  8     core_clk    not reset        5.65 out
-mf_row_end        out  1     core_clk    not reset        5.65 out
-mf_band_end       out  1     core_clk    not reset        5.65 out
+mf_states         out  8     core_clk    0                5.65 out
+mf_row_end        out  1     core_clk    0                5.65 out
+mf_band_end       out  1     core_clk    0                5.65 out
 test_mode         in   1     static      --               case analysis
 scan_en           in   1     core_clk    --               16.0 in (shift)
 scan_in           in   8     core_clk    --               16.0 in (shift)
@@ -217,9 +217,9 @@ A word is transferred at a rising ``core_clk`` edge at which ``mf_valid`` and
 is transferred. ``mf_ready`` can change in any cycle. The port can deliver a
 word every cycle.
 
-Words leave in mirror order. Word ``j`` (0 to 159) of band row ``r`` carries
-mirrors ``12j`` to ``12j+11`` of the row, mirror ``12j+i`` on
-``mf_states[i]`` (1 is on). ``mf_row_end`` is high with word 159 of every
+Words leave in mirror order. Word ``j`` (0 to 239) of band row ``r`` carries
+mirrors ``8j`` to ``8j+7`` of the row, mirror ``8j+i`` on
+``mf_states[i]`` (1 is on). ``mf_row_end`` is high with word 239 of every
 row, and ``mf_band_end`` is high together with it on row 23.
 
 Issue stops when fewer than six of the 16 FIFO entries are free. In the

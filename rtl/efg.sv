@@ -148,7 +148,9 @@ module efg
   assign status = {frame_error, overrun, clamp_y, clamp_x, commit_pending, active_set,
                    strobe_held, band_active};
 
-  efg_apb u_apb (
+  efg_apb #(
+    .LANES (LANES)
+  ) u_apb (
     .apb_pclk       (apb_pclk),
     .apb_rst_n      (apb_reset_n),
     .apb_psel       (apb_psel),

@@ -35,4 +35,5 @@ reason = "asynchronous resets, released through two-flop reset synchronizers"
 [[extra_bench]]
 top      = "efg_issue_tb"
 files    = ["tb/efg_issue_tb.sv"]
-plusargs = ["+case=workload", "+case=conflict_free", "+case=backpressure", "+case=clamp"]
+plusargs = ["+case=workload", "+case=conflict_free", "+case=backpressure", "+case=clamp", "+case=stress",
+            "+case=steep"]

@@ -11,7 +11,7 @@ module efg_issue_tb;
   // ==========================================================================
   // Sizes
   // ==========================================================================
-  localparam int  MAX_CYCLES  = 7000;
+  localparam int  MAX_CYCLES  = 16000;
   localparam int  RESET_EDGES = 4;
   localparam real DRIVE_DELAY = 1.0;
 

@@ -26,7 +26,7 @@ module efg_tb;
   localparam real         DRIVE_DELAY    = 1.0;
   localparam real         RESET_NS       = 100.0;
   localparam real         WATCHDOG_NS    = 6.0e6;
-  localparam logic [31:0] ID_VALUE       = 32'h0EF6_000C;
+  localparam logic [31:0] ID_VALUE       = 32'h0EF6_0008;
 
   localparam logic [11:0] ADDR_ID        = 12'h000;
   localparam logic [11:0] ADDR_STATUS    = 12'h004;
@@ -103,7 +103,7 @@ module efg_tb;
     .step_index  (step_index),
     .mf_valid    (mf_valid),
     .mf_ready    (mf_ready),
-    .mf_states   (mf_states),
+    .mf_states   (mf_states[LANES-1:0]),
     .mf_row_end  (mf_row_end),
     .mf_band_end (mf_band_end),
     .test_mode   (test_mode),
@@ -111,6 +111,9 @@ module efg_tb;
     .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
+
+  // Case words keep twelve state bits, and those above LANES are 0
+  assign mf_states[11:LANES] = '0;
 
   // ==========================================================================
   // Bench state
@@ -342,6 +345,7 @@ module efg_tb;
     logic [11:0] states;
     r = index / WORDS;
     j = index % WORDS;
+    states = '0;
     for (int i = 0; i < LANES; i++)
       states[i] = mirror_state(r, LANES * j + i, base);
     return {index == BAND_WORDS - 1, j == WORDS - 1, states};
@@ -733,6 +737,8 @@ module efg_tb;
     ready_lfsr = stim[11][15:0];
     check_mode   = CHECK_CASE;
     check_cycles = 1'b1;
+    data_errors  = 0;
+    cycle_errors = 0;
     clear_outputs();
     start_cycle_count();
     strobe_count   = strobes;
@@ -753,16 +759,18 @@ module efg_tb;
       fail($sformatf("%0d of %0d expected words taken by cycle %0d", words_seen, expect_count, end_cycle));
     if (stream_next != stream_total)
       fail($sformatf("%0d of %0d beats accepted by cycle %0d", stream_next, stream_total, end_cycle));
-    ready_on = 1'b0;
+    stream_on    = 1'b0;
+    ready_on     = 1'b0;
+    strobe_count = 0;
 
     // figures from the outputs
     if (bands_done > 0) begin
-      if (test_name == "workload")
+      if (name == "workload")
         $display("FIGURE row_overhead_pct %0.2f", 100.0 * (real'(band_span[0]) / real'(BAND_WORDS) - 1.0));
-      if (test_name == "conflict_free")
+      if (name == "conflict_free")
         $display("FIGURE conflict_free_extra_cycles %0d", band_span[0] - BAND_WORDS);
     end
-    if (test_name == "latency") begin
+    if (name == "latency") begin
       if (strobes == 0 || first_valid < 0)
         fail("no strobe or no output for the latency figure");
       else
@@ -770,7 +778,7 @@ module efg_tb;
     end
 
     // sticky clamp bits and their clear
-    if (test_name == "clamp") begin
+    if (name == "clamp") begin
       apb_read(ADDR_STATUS, status, 1'b0, "STATUS after the clamp case");
       if (status[CLAMP_X] !== 1'b1 || status[CLAMP_Y] !== 1'b1)
         fail($sformatf("STATUS 0x%02h: CLAMP_X and CLAMP_Y not both set", status[7:0]));
@@ -987,6 +995,53 @@ module efg_tb;
     core_wait(20);
     if (words_seen != BAND_WORDS)
       fail($sformatf("%0d words after core reset, expected %0d", words_seen, BAND_WORDS));
+
+    // Core reset in test mode. The port reaches every flop directly, so a
+    // strobe at the first edge after release must start the band, and
+    // bm_tready must be high after that edge.
+    @(posedge core_clk);
+    #(2.0);
+    core_rst_n = 1'b0;
+    test_mode  = 1'b1;
+    stream_on  = 1'b0;
+    band_bases.delete();
+    band_word = 0;
+    #(RESET_NS);
+    core_rst_n     = 1'b1;
+    stream_next    = 0;
+    stream_total   = 32 * ROW_BEATS;
+    stream_on      = 1'b1;
+    bm_tvalid      = 1'b1;
+    bm_tdata       = bitmap[0];
+    bm_tuser       = 1'b0;
+    bm_tlast       = 1'b0;
+    step_strobe    = 1'b1;
+    step_index     = 16'd0;
+    band_bases.push_back(0);
+    words_seen = 0;
+    bands_done = 0;
+    check_release();
+    @(posedge core_clk);
+    #(0.01);
+    if (bm_tready !== 1'b1)
+      fail("bm_tready low after the first edge after core reset release in test mode");
+    wait_bands(1, "band after core reset in test mode");
+    wait_stream("bitmap after core reset in test mode");
+    core_wait(20);
+    if (words_seen != BAND_WORDS)
+      fail($sformatf("%0d words after core reset in test mode, expected %0d", words_seen, BAND_WORDS));
+
+    // APB reset in test mode: a write set up at the first APB edge after
+    // release must take effect
+    @(posedge apb_pclk);
+    #(DRIVE_DELAY);
+    apb_presetn = 1'b0;
+    #(RESET_NS);
+    apb_presetn    = 1'b1;
+    apb_aligned_at = $realtime;
+    apb_write(ADDR_TILE_ADDR, 32'h15A, 1'b0, "TILE_ADDR first after APB reset in test mode");
+    apb_check(ADDR_TILE_ADDR, 32'h15A, 32'h1FF, "TILE_ADDR after APB reset in test mode");
+    apb_check(ADDR_STATUS, 32'h0, 32'hFF, "STATUS after both resets in test mode");
     monitor_on = 1'b0;
   endtask
 
@@ -1172,9 +1227,18 @@ module efg_tb;
       rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     $display("test %s, core_clk period %0.3f ns", test_name, core_period);
 
+    // Two runs take a second case, each case from its own power-up
     case (test_name)
-      "workload", "conflict_free", "latency", "backpressure", "clamp", "base_rows", "restart":
+      "workload", "conflict_free", "latency", "backpressure", "restart":
         run_case(case_name);
+      "clamp": begin
+        run_case(case_name);
+        run_case("steep");
+      end
+      "base_rows": begin
+        run_case(case_name);
+        run_case("stress");
+      end
       "apb":        run_apb();
       "reset_core": run_reset_core();
       "reset_apb":  run_reset_apb();

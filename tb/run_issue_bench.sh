@@ -14,6 +14,8 @@ runs=(
   "+case=conflict_free"
   "+case=backpressure"
   "+case=clamp"
+  "+case=stress"
+  "+case=steep"
 )
 
 # Build

@@ -104,6 +104,36 @@ def identity_tiles(rng, by=4096, y_step=128, ay_low=8, ay_high=8, x_jump_last=0,
     return words
 
 
+def stress_tiles(rng):
+    # X slopes of 1.5 and 0.5 pixel a mirror, so that the lanes carried into the
+    # next word often need the other column bank.
+    words = []
+    for tile_row_index in range(3):
+        words += tile_row(x_start=q4(4.5),
+                          y_start=q4(0.5) + 64 * tile_row_index,
+                          ax=[6144 if t % 2 == 0 else 2048 for t in range(model.TILES_PER_ROW)],
+                          ay=paired_slopes(rng, 24, 24),
+                          bx=0,
+                          by=2048,
+                          thresholds=thresholds(rng))
+    return words
+
+
+def steep_y_tiles(rng):
+    # Three eighths to five eighths of a row a mirror moves Y out of the window
+    # within a group.
+    words = []
+    for tile_row_index in range(3):
+        words += tile_row(x_start=q4(64.5),
+                          y_start=q4(2.5) + 32 * tile_row_index,
+                          ax=near_unit_slopes(rng, 4),
+                          ay=paired_slopes(rng, 1536, 2560),
+                          bx=0,
+                          by=1024,
+                          thresholds=thresholds(rng))
+    return words
+
+
 def clamp_tiles(rng):
     tiles = []
     for t in range(180):
@@ -230,6 +260,20 @@ def case_restart(rng):
     return case
 
 
+def case_stress(rng):
+    case = model.Case(tiles=stress_tiles(rng), beats=random_bitmap(rng, 32))
+    probe = model.run_case(case)
+    case.strobes = [(resident_edge(probe, 9), 0)]
+    return case
+
+
+def case_steep(rng):
+    case = model.Case(tiles=steep_y_tiles(rng), beats=random_bitmap(rng, 32))
+    probe = model.run_case(case)
+    case.strobes = [(resident_edge(probe, 32) + 40, 0)]
+    return case
+
+
 CASES = [
     ("workload",            case_workload),
     ("conflict_free",       case_conflict_free),
@@ -239,6 +283,8 @@ CASES = [
     ("clamp",               case_clamp),
     ("base_rows",           case_base_rows),
     ("restart",             case_restart),
+    ("stress",              case_stress),
+    ("steep",               case_steep),
 ]
 
 
