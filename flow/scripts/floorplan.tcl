@@ -1,0 +1,88 @@
+# ============================================================================
+# floorplan.tcl : outline, macros, pins and scan flops
+# ============================================================================
+source $::env(FLOW_DIR)/scripts/load.tcl
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(SRAM_LEF)
+read_verilog $::env(BUILD)/1_synth.v
+link_design $::env(DESIGN)
+read_sdc $::env(SDC_FUNC)
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# ABC buffers
+# ----------------------------------------------------------------------------
+# The kept stop net must survive buffer removal.
+set kept_nets [get_nets -quiet *u_issue_stop*]
+if {[llength $kept_nets]} {
+  set_dont_touch $kept_nets
+}
+remove_buffers
+if {[llength $kept_nets]} {
+  unset_dont_touch $kept_nets
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set core_area [expr {($cell_area * $::env(AREA_GROWTH) + $macro_area) / $::env(UTILIZATION)}]
+set site_width 0.48
+set row_height 3.78
+set core_width  [expr {$site_width * round(sqrt($core_area * $::env(ASPECT)) / $site_width)}]
+set core_height [expr {$row_height * round($core_width / $::env(ASPECT) / $row_height)}]
+set margin $::env(CORE_MARGIN)
+set die_width  [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site CoreSite \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+# Tracks on the cell grid of 0.48 um by 0.42 um, so that pins sit on tracks.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+
+# ----------------------------------------------------------------------------
+# Macros, keep-outs and pins
+# ----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/scripts/macros.tcl
+source $::env(FLOW_DIR)/scripts/pins.tcl
+
+# ----------------------------------------------------------------------------
+# Ties
+# ----------------------------------------------------------------------------
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+# Flops become scan flops before the power grid, since scan_replace fails
+# once the grid exists. Placement then sees their real size and timing.
+set_dft_config -max_chains 8 -clock_mixing clock_mix
+scan_replace
+
+report_design_area
+write_db $::env(BUILD)/2_1_floorplan.odb

@@ -1,0 +1,63 @@
+# ============================================================================
+# place.tcl : design repair, detailed placement and reports
+# ============================================================================
+source $::env(FLOW_DIR)/scripts/load.tcl
+load_checkpoint 3_1_global_place.odb
+
+set reports $::env(BUILD)/reports
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+write_db $::env(BUILD)/3_2_place.odb
+
+# ----------------------------------------------------------------------------
+# Reports at the slow corner
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $reports/place_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/place_hold.txt
+
+set block [ord::get_db_block]
+set cell_area  0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+
+set file [open $reports/place_summary.txt w]
+puts $file [format "%-24s %12.3f ns" "setup WNS" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $file [format "%-24s %12.3f ns" "setup TNS" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $file [format "%-24s %12.3f ns" "hold WNS" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $file [format "%-24s %12d" "standard cells" $cells]
+puts $file [format "%-24s %12.0f um2" "standard-cell area" $cell_area]
+puts $file [format "%-24s %12.0f um2" "macro area" $macro_area]
+puts $file [format "%-24s %12.0f um2" "core area" $core_area]
+puts $file [format "%-24s %12.1f %%" "utilization" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+close $file
+
+# The picture is drawn from the DEF, since the GUI needs a display.
+write_def $::env(BUILD)/3_2_place.def

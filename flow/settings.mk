@@ -1,0 +1,52 @@
+# ============================================================================
+# settings.mk : flow settings of the efg block
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+DESIGN         := efg
+BUILD          := build/$(DESIGN)
+KIT            := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB_SLOW  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_FAST  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM           := RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_LIB_SLOW  := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_LIB_FAST  := $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+TECH_LEF       := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF       := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEF       := $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+THREADS        := 4
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+CORE_PERIOD_PS := 8695
+# Flops stay on cells that have a scan twin.
+FLOP_DONT_USE  := sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_dfrbpq_2
+CELL_DONT_USE  := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate* \
+                  sg13g2_antennanp sg13g2_ebufn* sg13g2_einvn*
+KEEP_MODULES   := efg_issue_stop
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+UTILIZATION    := 0.52
+ASPECT         := 1.3
+# Scan flops, ties, placement repair, the clock tree and hold cells add this
+# much to the synthesized area (1.36 measured through detailed placement).
+AREA_GROWTH    := 1.40
+CORE_MARGIN    := 10.08
+MACRO_WEST     := 60
+MACRO_GAP_X    := 20
+MACRO_GAP_BACK := 15
+MACRO_HALO     := 10
+MOUTH_DEPTH    := 40
+PIN_CLEARANCE  := 40
+SIGNAL_LAYERS  := Metal2-Metal5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+PLACE_DENSITY  := 0.60
+TIMING_DRIVEN  := 1
