@@ -21,6 +21,16 @@ optimize_mirroring
 global_connect
 check_placement -verbose
 
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+# Hold waits for the clock tree, where the real skew is known.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+detailed_placement
+check_placement -verbose
+global_connect
+
 write_db $::env(BUILD)/3_2_place.odb
 
 # ----------------------------------------------------------------------------
