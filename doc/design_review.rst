@@ -32,8 +32,9 @@ built yet" names a run that does not exist so far.
      - serious
      - The window starts one row above lane 0's row when lane 0's tile has
        Ay < 0.
-     - workload, with a steep tile tilted each way (row_overhead_pct at most
-       10 for each sign, issue trace equal to the model)
+     - workload, with tiles tilted both ways in alternate tile columns of
+       one band (row_overhead_pct 0.28, one figure for both signs), and the
+       issue controller's unit bench (trace equal to the model)
    * - DR-2
      - A lane at row B+31 needed row B+32, whose slot still held row B, and
        was carried forever. A lane below B could read a slot already
@@ -87,23 +88,24 @@ built yet" names a run that does not exist so far.
      - serious
      - The macro columns start about 60 um from the west edge, and the
        writer sits in that column with the ``bm_`` pins in front of it.
-     - flow/check_floorplan.tcl (no pin faces a macro), global route (no
-       overflow in the west column), sign-off port budgets (``bm_`` at 3.9 ns)
+     - flow/check_floorplan.tcl (no pin faces a macro, run in CI). Global
+       route and the sign-off port budgets are not run yet.
    * - DR-8
      - An APB write to tile 0 just before the strobe could land after the
        prefetch, and 256 mirrors used old coefficients.
      - minor
      - A set is committed by an APB write, later writes to it end with
        PSLVERR, and the prefetch starts at the commit.
-     - apb (TILE_HI writes in each of five cycles before and after a commit,
-       PSLVERR checked)
+     - apb (TILE_HI writes with 0 to 4 idle APB cycles before and after a
+       commit, PSLVERR checked). The exact core cycles of the finding are
+       not swept.
    * - DR-9
      - 64 read-register scan flops of 16.8 um need 1,075 um against a 784 um
        pin edge.
      - minor
      - The read registers stand in two rows along each pin edge.
-     - flow/check_floorplan.tcl (all 512 placed legally), sign-off setup at
-       slow (D2 slack at least 1.5 ns)
+     - Not built yet. The read registers are placed by the global placer,
+       and no script places them in rows.
    * - DR-10
      - The slow Liberty gives 1.06 to 1.09 ns hold on A_DIN and A_BM and up
        to 1.38 ns on A_ADDR. A write-data flop 20 um from its pin missed hold
@@ -111,7 +113,7 @@ built yet" names a run that does not exist so far.
      - minor
      - The SRAM clock branch arrives 0.5 to 1.0 ns early at slow, and up to
        500 hold delay cells are budgeted.
-     - sign-off hold at slow and fast on every A_DIN, A_BM and A_ADDR pin
+     - Not run yet. Hold waits for the clock tree.
    * - R2-1
      - The Y equation had no base row and B was not derived from
        step_index. One tile set at base 100 showed bitmap row 100 on all 24
@@ -144,9 +146,11 @@ built yet" names a run that does not exist so far.
        terms.
      - serious
      - A commit starts a refill, and a band starts only when the first two
-       records are ready, five cycles after the refill starts. The set
-       becomes active at that band start.
-     - latency (commit in each of the cycles before the strobe), apb
+       records are ready, at edge R+6 after the refill starts at edge R. The
+       set becomes active at that band start. A strobe that meets the
+       refill takes up to 18 cycles, counted as a conflict.
+     - apb (a band after a commit uses the committed data). A strobe inside
+       the refill window is not tested yet.
    * - R2-5
      - The X and Y clamps followed different rules. A mirror at Y = B+30.5
        between rows 0 and 15 gray read 0 instead of 7.5, and X = 2047 took
