@@ -77,7 +77,10 @@ module efg_bitmap_writer
   logic        accept;
   logic        move_on;
   logic        word_done;
-  logic [15:0] row_limit;
+  logic        row_below_limit;
+  logic [1:0]  head_row_bank;
+  logic        head_column_bank;
+  logic        head_last_word;
 
   logic        input_valid_next;
   logic        input_user_next;
@@ -92,13 +95,11 @@ module efg_bitmap_writer
   // ==========================================================================
   // A bitmap start waits for an idle band side and an empty write buffer. Any
   // first half of a dropped row in the half-word register is discarded.
-  assign row_limit = base + 16'(RESIDENT_ROWS);
-
   assign bitmap_start = input_valid && input_user && !band_active && !strobe_held &&
                         !strobe_waiting && buffer_count == 3'd0;
 
   assign move_on = bitmap_start ||
-                   (input_valid && !input_user && row < row_limit &&
+                   (input_valid && !input_user && row_below_limit &&
                     (!half_valid || buffer_count != 3'(WRITE_BUFFER)));
 
   assign accept    = bm_tvalid && bm_tready;
@@ -220,10 +221,42 @@ module efg_bitmap_writer
     end
   end
 
-  assign write_pending     = buffer_count != 3'd0;
-  assign write_forced      = buffer_count == 3'(WRITE_BUFFER);
-  assign write_row_bank    = head.row_bank;
-  assign write_column_bank = head.column_bank;
+  // Head of the buffer, registered
+  // The decision reads these flops directly, because a read through the buffer
+  // pointer would put the pointer's fanout in front of the issue loop.
+  logic [2:0]  count_held;
+  logic [2:0]  count_granted;
+  logic [1:0]  read_following;
+  write_word_t head_granted;
+  write_word_t head_held;
+  write_word_t head_next;
+
+  assign count_held     = buffer_count + 3'(word_done);
+  assign count_granted  = buffer_count + 3'(word_done) - 3'd1;
+  assign read_following = buffer_read + 2'd1;
+  assign head_granted   = (buffer_count >= 3'd2) ? buffer[read_following] : completed;
+  assign head_held      = (buffer_count == 3'd0) ? completed : head;
+  assign head_next      = write_grant ? head_granted : head_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending    <= 1'b0;
+      write_forced     <= 1'b0;
+      head_row_bank    <= 2'd0;
+      head_column_bank <= 1'b0;
+      head_last_word   <= 1'b0;
+    end else begin
+      write_pending    <= write_grant ? count_granted != 3'd0 : count_held != 3'd0;
+      write_forced     <= write_grant ? count_granted == 3'(WRITE_BUFFER) :
+                                        count_held == 3'(WRITE_BUFFER);
+      head_row_bank    <= head_next.row_bank;
+      head_column_bank <= head_next.column_bank;
+      head_last_word   <= head_next.last_word;
+    end
+  end
+
+  assign write_row_bank    = head_row_bank;
+  assign write_column_bank = head_column_bank;
 
   // ==========================================================================
   // Granted write
@@ -233,7 +266,7 @@ module efg_bitmap_writer
       write_enable <= 8'd0;
     end else begin
       for (int m = 0; m < 8; m++) begin
-        write_enable[m] <= write_grant && head.row_bank == 2'(m / 2) && head.column_bank == 1'(m % 2);
+        write_enable[m] <= write_grant && head_row_bank == 2'(m / 2) && head_column_bank == 1'(m % 2);
       end
     end
   end
@@ -255,7 +288,7 @@ module efg_bitmap_writer
   // ==========================================================================
   // Rows done
   // ==========================================================================
-  assign rows_done_increment = write_grant && head.last_word;
+  assign rows_done_increment = write_grant && head_last_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -282,9 +315,11 @@ module efg_bitmap_writer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bm_tready <= 1'b0;
+      bm_tready       <= 1'b0;
+      row_below_limit <= 1'b1;
     end else begin
-      bm_tready <= !input_valid_next || move_on_next;
+      bm_tready       <= !input_valid_next || move_on_next;
+      row_below_limit <= row_next < row_limit_next;
     end
   end
 
@@ -292,9 +327,14 @@ module efg_bitmap_writer
   // Checks
   // ==========================================================================
   a_write_below_base : assert property (@(posedge clk) disable iff (!rst_n)
-    !write_grant || head.row < row_limit);
+    !write_grant || head.row < base + 16'(RESIDENT_ROWS));
 
   a_grant_pending : assert property (@(posedge clk) disable iff (!rst_n)
     !write_grant || write_pending);
+
+  a_head_register : assert property (@(posedge clk) disable iff (!rst_n)
+    !write_pending || (head_row_bank == head.row_bank && head_column_bank == head.column_bank &&
+                       head_last_word == head.last_word && write_pending == (buffer_count != 3'd0) &&
+                       write_forced == (buffer_count == 3'(WRITE_BUFFER))));
 
 endmodule

@@ -46,7 +46,6 @@ module efg_displacement
   logic [63:0] record_word [RECORD_WORDS];
   logic [3:0]  record_count;
   logic        record_pop;
-  logic [3:0]  record_write_index;
 
   assign read_issue        = reserved != 4'(RECORD_WORDS);
   assign tile_read_enable  = read_issue;
@@ -104,8 +103,6 @@ module efg_displacement
   // ==========================================================================
   // Record queue
   // ==========================================================================
-  assign record_write_index = record_count - (record_pop ? 4'd2 : 4'd0);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_count <= 4'd0;
@@ -116,11 +113,16 @@ module efg_displacement
     end
   end
 
+  // Load and shift selects are registered per word from the next state, so the
+  // 64-bit muxes see no counter arithmetic and no select fanout above 64.
+  logic [RECORD_WORDS-1:0] load_word;
+  logic [RECORD_WORDS-1:0] shift_word;
+
   always_ff @(posedge clk) begin
     for (int w = 0; w < RECORD_WORDS; w++) begin
-      if (in_flight[1] && record_write_index == 4'(w)) begin
+      if (load_word[w]) begin
         record_word[w] <= tile_read_data;
-      end else if (record_pop && w < RECORD_WORDS - 2) begin
+      end else if (shift_word[w] && w < RECORD_WORDS - 2) begin
         record_word[w] <= record_word[w + 2];
       end
     end
@@ -145,15 +147,52 @@ module efg_displacement
   logic signed [6:0]  u_next;
 
   logic               s1_valid;
-  logic [4:0]         s1_u;
   logic signed [25:0] s1_base_x_current, s1_base_x_next;
   logic signed [25:0] s1_base_y_current, s1_base_y_next;
   logic signed [15:0] s1_ax_current, s1_ax_next;
   logic signed [15:0] s1_ay_current, s1_ay_next;
   logic [11:0]        s1_thr_current, s1_thr_next;
+  (* keep *) logic [LANES-1:0] s1_in_next_x;
+  (* keep *) logic [LANES-1:0] s1_in_next_y;
 
-  assign first_start = generating && record_count >= 4'd4 && level != 3'(COORD_QUEUE);
-  assign record_pop  = first_start && ({1'b0, block_u} + 6'(LANES) >= 6'(TILE_WIDTH));
+  assign record_pop = first_start && ({1'b0, block_u} + 6'(LANES) >= 6'(TILE_WIDTH));
+
+  // Block start, registered from the next state
+  logic       generating_next;
+  logic [3:0] record_count_next;
+  logic [2:0] level_next;
+  logic [4:0] block_u_next;
+  logic       first_start_next;
+  logic       record_pop_next;
+  logic       loading_next;
+  logic [3:0] write_index_next;
+
+  assign generating_next   = band_start ? 1'b1 :
+                             (first_start && block_word == 8'(WORDS - 1) &&
+                              block_row == 5'(BAND_ROWS - 1)) ? 1'b0 : generating;
+  assign record_count_next = refill_start ? 4'd0 :
+                             record_count + 4'(in_flight[1]) - (record_pop ? 4'd2 : 4'd0);
+  assign level_next        = band_start ? 3'd0 : level + 3'(first_start) - 3'(queue_pop);
+  assign block_u_next      = band_start ? 5'd0 : first_start ? block_u + 5'(LANES) : block_u;
+  assign first_start_next  = generating_next && record_count_next >= 4'd4 &&
+                             level_next != 3'(COORD_QUEUE);
+  assign record_pop_next   = first_start_next && ({1'b0, block_u_next} + 6'(LANES) >= 6'(TILE_WIDTH));
+  assign loading_next      = !refill_start && in_flight[0];
+  assign write_index_next  = record_count_next - (record_pop_next ? 4'd2 : 4'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_start <= 1'b0;
+      load_word   <= '0;
+      shift_word  <= '0;
+    end else begin
+      first_start <= first_start_next;
+      for (int w = 0; w < RECORD_WORDS; w++) begin
+        load_word[w]  <= loading_next && write_index_next == 4'(w);
+        shift_word[w] <= record_pop_next;
+      end
+    end
+  end
 
   assign x0_current = record_word[0][63:48];
   assign ax_current = record_word[0][47:32];
@@ -225,7 +264,6 @@ module efg_displacement
   );
 
   always_ff @(posedge stage1_clock) begin
-    s1_u              <= block_u;
     s1_base_x_current <= 26'($signed({x0_current, 8'd0})) + 26'(bx_row_current) + 26'(ax_u_current);
     s1_base_x_next    <= 26'($signed({x0_next, 8'd0})) + 26'(bx_row_next) + 26'(ax_u_next);
     s1_base_y_current <= 26'($signed({y0_current, 8'd0})) + 26'(by_row_current) + 26'(ay_u_current);
@@ -236,6 +274,10 @@ module efg_displacement
     s1_ay_next        <= ay_next;
     s1_thr_current    <= record_word[0][11:0];
     s1_thr_next       <= record_word[2][11:0];
+    for (int i = 0; i < LANES; i++) begin
+      s1_in_next_x[i] <= {1'b0, block_u} + 6'(i) >= 6'(TILE_WIDTH);
+      s1_in_next_y[i] <= {1'b0, block_u} + 6'(i) >= 6'(TILE_WIDTH);
+    end
   end
 
   // ==========================================================================
@@ -262,11 +304,11 @@ module efg_displacement
     logic [14:0]        clamped_x;
     logic [8:0]         clamped_y;
 
-    assign in_next = {1'b0, s1_u} + 6'(i) >= 6'(TILE_WIDTH);
-    assign base_x  = in_next ? s1_base_x_next : s1_base_x_current;
-    assign base_y  = in_next ? s1_base_y_next : s1_base_y_current;
-    assign slope_x = in_next ? s1_ax_next : s1_ax_current;
-    assign slope_y = in_next ? s1_ay_next : s1_ay_current;
+    assign in_next = s1_in_next_x[i];
+    assign base_x  = s1_in_next_x[i] ? s1_base_x_next : s1_base_x_current;
+    assign base_y  = s1_in_next_y[i] ? s1_base_y_next : s1_base_y_current;
+    assign slope_x = s1_in_next_x[i] ? s1_ax_next : s1_ax_current;
+    assign slope_y = s1_in_next_y[i] ? s1_ay_next : s1_ay_current;
 
     assign step_x = slope_x * 5'($signed(i));
     assign step_y = slope_y * 5'($signed(i));
@@ -416,8 +458,10 @@ module efg_displacement
     .gclk        (head_clock)
   );
 
+  // The data select uses the registered back count only, so the pop from the
+  // decision reaches the head through its clock gate alone.
   always_ff @(posedge head_clock) begin
-    queue_head <= head_from_back ? back_entry[back_read] : s2_block;
+    queue_head <= (back_count != 2'd0) ? back_entry[back_read] : s2_block;
   end
 
   // ==========================================================================
@@ -431,5 +475,8 @@ module efg_displacement
 
   a_record_bound : assert property (@(posedge clk) disable iff (!rst_n)
     record_count <= 4'(RECORD_WORDS) && reserved <= 4'(RECORD_WORDS));
+
+  a_first_start : assert property (@(posedge clk) disable iff (!rst_n)
+    first_start == (generating && record_count >= 4'd4 && level != 3'(COORD_QUEUE)));
 
 endmodule

@@ -59,3 +59,33 @@ These figures use placement-estimated parasitics and ideal clocks. Hold
 was not repaired and reads -0.40 ns before the clock tree. Scan chains are
 not stitched, so shift paths are not timed. The fast corner was not
 timed.
+
+5. RTL restructuring (r06)
+==========================
+
+The paths of r03 were cut at their cause in the RTL, with the issue trace
+and every output cycle unchanged (both benches pass). The changes were:
+
+* The bitmap writer keeps the write-buffer head's macro, its last-word flag
+  and the pending and forced flags in flip-flops, computed from registered
+  state, so the issue decision no longer starts at the buffer's read
+  pointer and its 4:1 head multiplexer. The ``row < base + 32`` gate is a
+  registered flag.
+* The displacement unit selects the coordinate queue head on the registered
+  count, gives the record queue registered load and shift selects, and
+  registers each lane's choice of current or next record in stage 1.
+* The lane select decodes the row rotation and swap one cycle early into
+  one-hot macro selects, with a kept copy for each 16-bit group (16 loads
+  each), and each lane takes registered one-hot column and row picks.
+
+Placed at the same flow settings, the worst slack went from -0.314 ns (r05)
+to -0.032 ns, with one violating endpoint in the lane's bilinear stage
+(``u_lane[*].value``). Several endpoints in the displacement unit, the clamp
+status bits, ``rows_done`` and ``u_issue.window_top`` lie within 0.05 ns of
+the repair margin, so ``repair_timing`` still does part of the closing.
+Synthesis now gives 83,748 cells, of which 42,835 are ABC buffers (40,913
+without buffers), against 51,181 before. The cause of the extra buffers was
+not found. The placed cell count hardly moved (54,974).
+
+The r05 RTL was not placed again after this, so the share of the gain that
+each change brought is not known.
