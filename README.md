@@ -14,9 +14,9 @@ leave through a 16-entry FIFO to the mirror formatter. The block is one
 flat level in IHP SG13G2 at 115 MHz, built with the project's own Yosys
 and OpenROAD Tcl flow.
 
-![Placement of run r05](runs/place.png)
+![Placement of run r06](runs/place.png)
 
-The picture shows run r05 after detailed placement: the ten SRAMs in the
+The picture shows run r06 after detailed placement: the ten SRAMs in the
 bands of the floorplan on the west, the logic in the channels and the east
 strip.
 
@@ -28,14 +28,14 @@ against the latest measured figure and the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.695 ns at slow, 1.08 V, 125 C, 5% OCV | WNS -0.314 ns placed, ideal clocks, estimated parasitics (limit for the trial netlist -0.43 ns) | r05 |
-| Hold | 50 ps uncertainty, slow and fast | -0.40 ns before the clock tree, not repaired | r05 |
+| Core clock | 8.695 ns at slow, 1.08 V, 125 C, 5% OCV | WNS -0.032 ns placed, ideal clocks, estimated parasitics (limit for the trial netlist -0.43 ns) | r06 |
+| Hold | 50 ps uncertainty, slow and fast | -0.44 ns before the clock tree, not repaired | r06 |
 | Row overhead, sustained workload | at most 10% | 0.28% | bench workload |
 | Conflict-free band | 0 extra cycles | 0 | bench conflict_free |
 | Strobe to first state | at most 15 cycles | 12 | bench latency |
 | Lane count | 8 to 16, nearest 31,000 cells | 8 (27,363 cells, quick synthesis) | r01 |
-| Utilization | 52% | 51.6% | r05 |
-| Outline | rectangle 1.3:1 | core 2,395.7 x 1,840.9 um (1.301) | r05 |
+| Utilization | 52% | 51.2% | r06 |
+| Outline | rectangle 1.3:1 | core 2,423.5 x 1,859.8 um (1.303) | r06 |
 | Port budgets | mf 5.65, bm 3.9, step 3.5, apb 10 ns | constraints pass the early sign-off; not yet timed at sign-off | CI |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | set in the flow; not yet routed | -- |
 | Static IR drop | 3% per rail | not run | -- |
