@@ -18,6 +18,10 @@ export TECH_LEF CELL_LEF SRAM_LEF THREADS CORE_PERIOD_PS FLOP_DONT_USE CELL_DONT
 export KEEP_MODULES UTILIZATION ASPECT AREA_GROWTH CORE_MARGIN MACRO_WEST MACRO_GAP_X
 export MACRO_GAP_BACK MACRO_HALO MOUTH_DEPTH PIN_CLEARANCE SIGNAL_LAYERS PLACE_DENSITY
 export TIMING_DRIVEN FLOW_DIR SDC_FUNC SDC_SHIFT RTL_FILES
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_SINKS CTS_LEAF_DIAMETER
+export CTS_BUFFER_DISTANCE SRAM_CLOCK_LEAD_MIN SRAM_CLOCK_LEAD_MAX SRAM_BRANCH_DELAY
+export SRAM_BRANCH_BUFFER SRAM_BRANCH_SLOWER HOLD_MARGIN ROUTE_ADJUSTMENT
+export ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS ROUTE_THREADS RCX_RULES
 export TMPDIR := /tmp
 
 OPENROAD     := openroad -no_init -exit
@@ -25,13 +29,16 @@ LOG           = $(BUILD)/logs
 REPORTS       = $(BUILD)/reports
 TIME          = /usr/bin/env time -f "%e s, %M kB" -o $(LOG)/$(1).time
 
-.PHONY: synth floorplan pdn global_place place ci-flow ci-checks early check-floorplan test clean FORCE
+.PHONY: synth floorplan pdn global_place place cts global_route route ci-flow ci-checks early check-floorplan test clean FORCE
 
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_1_floorplan.odb
 pdn:          $(BUILD)/2_2_pdn.odb
 global_place: $(BUILD)/3_1_global_place.odb
 place:        $(BUILD)/3_2_place.odb
+cts:          $(BUILD)/4_cts.odb
+global_route: $(BUILD)/5_1_grt.odb
+route:        $(BUILD)/5_2_route.odb
 
 # ----------------------------------------------------------------------------
 # Content hashes
@@ -60,6 +67,15 @@ $(BUILD)/hash/global_place: FORCE
 $(BUILD)/hash/place: FORCE
 	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/place.tcl $(SCRIPTS)/picture.py)
 
+$(BUILD)/hash/cts: FORCE
+	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_report.tcl)
+
+$(BUILD)/hash/global_route: FORCE
+	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/global_route.tcl $(SCRIPTS)/clock_report.tcl)
+
+$(BUILD)/hash/route: FORCE
+	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route.tcl $(SCRIPTS)/clock_report.tcl)
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -85,6 +101,21 @@ $(BUILD)/3_2_place.odb: $(BUILD)/3_1_global_place.odb $(BUILD)/hash/place
 	  || (tail -20 $(LOG)/place.log; exit 1)
 	DEF=$(BUILD)/3_2_place.def PNG=$(BUILD)/place.png klayout -zz -r $(SCRIPTS)/picture.py
 	@cat $(REPORTS)/place_summary.txt
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_2_place.odb $(BUILD)/hash/cts
+	$(call TIME,cts) $(OPENROAD) $(SCRIPTS)/cts.tcl > $(LOG)/cts.log 2>&1 \
+	  || (tail -20 $(LOG)/cts.log; exit 1)
+	@cat $(REPORTS)/cts_clock.txt
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(BUILD)/hash/global_route
+	$(call TIME,global_route) $(OPENROAD) $(SCRIPTS)/global_route.tcl > $(LOG)/global_route.log 2>&1 \
+	  || (tail -20 $(LOG)/global_route.log; exit 1)
+	@cat $(REPORTS)/global_route_clock.txt
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/hash/route
+	$(call TIME,route) $(OPENROAD) $(SCRIPTS)/route.tcl > $(LOG)/route.log 2>&1 \
+	  || (tail -20 $(LOG)/route.log; exit 1)
+	@cat $(REPORTS)/route_clock.txt
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -50,3 +50,31 @@ SIGNAL_LAYERS  := Metal2-Metal5
 # ----------------------------------------------------------------------------
 PLACE_DENSITY  := 0.60
 TIMING_DRIVEN  := 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+CTS_BUFFERS         := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+CTS_ROOT_BUFFER     := sg13g2_buf_16
+CTS_LEAF_SINKS      := 7
+CTS_LEAF_DIAMETER   := 60
+CTS_BUFFER_DISTANCE := 250
+# The SRAM clock pins lead the mean flop latency by this much (ns).
+SRAM_CLOCK_LEAD_MIN := 0.5
+SRAM_CLOCK_LEAD_MAX := 1.0
+SRAM_BRANCH_DELAY   := 0.3
+SRAM_BRANCH_BUFFER  := sg13g2_buf_8
+SRAM_BRANCH_SLOWER  := sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1
+HOLD_MARGIN         := 0.05
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Capacity held back on each layer for the detailed router
+ROUTE_ADJUSTMENT    := Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15
+ANTENNA_DIODE       := sg13g2_antennanp
+ANTENNA_MARGIN      := 30
+FILL_CELLS          := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+ROUTE_THREADS       := 8
+# Extraction rules of the router's own flow, until sign-off extracts
+RCX_RULES           := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

@@ -9,9 +9,10 @@ Run table
 Every run below was made from a committed state of this repository with
 four threads. Setup figures are at the slow corner (1.08 V, 125 C) with
 ideal clocks, 0.26 ns uncertainty, 5% derates and placement-estimated
+parasitics, except r07, which uses propagated clocks and global-route
 parasitics. Hold is not repaired before the clock tree, so the hold column
-only shows the raw figure. No run has reached global routing yet, so the
-overflow and DRC columns are empty.
+of the placed runs only shows the raw figure. No run has reached detailed
+routing, so the DRC column is empty.
 
 ===  ==========================================  =========  =======  =========  ========  ========  ===  ============  ======
 Run  Change                                      Stage      WNS ns   TNS ns     Hold ns   Overflow  DRC  Cell area     Cells
@@ -23,6 +24,7 @@ r04  Timing-driven global placement              placed     -1.726   -73.1      
 r05  repair_timing after detailed placement      placed     -0.314   -1.27      -0.401    --        --   776,781 um2   55,767
 r06  RTL: registered writer head, one-hot        placed     -0.032   -0.032     -0.435    --        --   804,917 um2   54,974
      selects, displacement queue selects
+r07  Clock tree and global route on r05          grt        -3.278   -513.3     -0.267    0         --   --            --
 ===  ==========================================  =========  =======  =========  ========  ========  ===  ============  ======
 
 The cell count of r01 is the 8-lane count of a generic Yosys synthesis

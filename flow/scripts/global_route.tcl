@@ -1,0 +1,41 @@
+# ============================================================================
+# global_route.tcl : global routing, congestion and timing
+# ============================================================================
+source $::env(FLOW_DIR)/scripts/load.tcl
+set ::clock_tree_built 1
+load_checkpoint 4_cts.odb
+source $::env(FLOW_DIR)/scripts/clock_report.tcl
+
+set reports $::env(BUILD)/reports
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+# The tracks on the cell grid are made with the floorplan. Metal2 is held
+# back most, since crowding it slows the detailed router.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+# Congestion is allowed so that a failed run still leaves its database and
+# report for the congestion map.
+global_route -congestion_iterations 100 -allow_congestion -verbose \
+  -congestion_report_file $reports/global_route_congestion.rpt
+
+write_db $::env(BUILD)/5_1_grt.odb
+
+# ----------------------------------------------------------------------------
+# Reports at the slow corner
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $reports/global_route_setup.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  -digits 3 > $reports/global_route_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $reports/global_route_drv.txt
+clock_report $reports/global_route_clock.txt

@@ -1,0 +1,59 @@
+# ============================================================================
+# route.tcl : detailed routing, antenna repair and fill
+# ============================================================================
+source $::env(FLOW_DIR)/scripts/load.tcl
+set_thread_count $::env(ROUTE_THREADS)
+set ::clock_tree_built 1
+load_checkpoint 5_1_grt.odb
+source $::env(FLOW_DIR)/scripts/clock_report.tcl
+
+set reports $::env(BUILD)/reports
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+
+# ----------------------------------------------------------------------------
+# Antennas on the global routes
+# ----------------------------------------------------------------------------
+repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Fill goes in ahead of the router, so that it routes around finished rows.
+# Decap cells are left out because they break rule M1.b.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+set route_args [list -output_drc $reports/route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# A second round frees space for diodes on the nets that still fail.
+if {[check_antennas]} {
+  remove_fillers
+  repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/route_antennas.txt
+
+write_db $::env(BUILD)/5_2_route.odb
+write_def $::env(BUILD)/5_2_route.def
+
+# ----------------------------------------------------------------------------
+# Reports at the slow corner
+# ----------------------------------------------------------------------------
+# The router's extraction rules give the parasitics until sign-off extracts.
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $reports/route_setup.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  -digits 3 > $reports/route_hold.txt
+clock_report $reports/route_clock.txt
+write_spef $::env(BUILD)/5_2_route.spef
