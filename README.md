@@ -29,7 +29,8 @@ against the latest measured figure and the run that gave it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 8.695 ns at slow, 1.08 V, 125 C, 5% OCV | WNS -0.032 ns placed, ideal clocks, estimated parasitics (limit for the trial netlist -0.43 ns) | r06 |
-| Hold | 50 ps uncertainty, slow and fast | -0.44 ns before the clock tree, not repaired | r06 |
+| Hold | 50 ps uncertainty, slow and fast | +0.057 ns slow and -0.144 ns fast after the clock tree | r07 |
+| Clock tree | leaves of at most 7 sinks, SRAMs 0.5 to 1.0 ns early | 7 sinks, SRAMs 0.53 to 0.66 ns early, skew 0.556 ns | r07 |
 | Row overhead, sustained workload | at most 10% | 0.28% | bench workload |
 | Conflict-free band | 0 extra cycles | 0 | bench conflict_free |
 | Strobe to first state | at most 15 cycles | 12 | bench latency |
@@ -77,8 +78,12 @@ flow through detailed placement.
 
 Open:
 
-* Clock tree, routing, GDS, views and the full sign-off have not been run.
-  Scan chains are placed as scan flops but not stitched, and the scan shift
+* The clock tree and global route ran once (run r07, on the r05 database).
+  Global route has no overflow but reads setup WNS -3.28 ns, because nets
+  detour round the SRAM columns, so detailed routing, GDS, views and the
+  full sign-off have not been run. Hold at the fast corner (-0.14 ns after
+  the tree) is not repaired.
+* Scan chains are placed as scan flops but not stitched, and the scan shift
   simulation and the four-state reset simulation do not exist yet.
 * The late-change revision (`efg_eco`) has not been started.
 * The issue controller's unit bench drives the coordinate queue from the
