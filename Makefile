@@ -16,12 +16,12 @@ endif
 export DESIGN BUILD KIT CELL_LIB_SLOW CELL_LIB_FAST SRAM SRAM_LIB_SLOW SRAM_LIB_FAST
 export TECH_LEF CELL_LEF SRAM_LEF THREADS CORE_PERIOD_PS FLOP_DONT_USE CELL_DONT_USE
 export KEEP_MODULES UTILIZATION ASPECT AREA_GROWTH CORE_MARGIN MACRO_WEST MACRO_GAP_X
-export MACRO_GAP_BACK MACRO_HALO MOUTH_DEPTH PIN_CLEARANCE SIGNAL_LAYERS PLACE_DENSITY
+export MACRO_GAP_BACK MACRO_HALO MOUTH_DEPTH PIN_ROW_DEPTH PIN_CLEARANCE SIGNAL_LAYERS PLACE_DENSITY
 export TIMING_DRIVEN FLOW_DIR SDC_FUNC SDC_SHIFT RTL_FILES
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_SINKS CTS_LEAF_DIAMETER
-export CTS_BUFFER_DISTANCE SRAM_CLOCK_LEAD_MIN SRAM_CLOCK_LEAD_MAX SRAM_BRANCH_DELAY
+export GATE_BALANCE_BUFFER GATE_BALANCE_TOLERANCE CTS_OPTIONS CTS_BUFFER_DISTANCE SRAM_CLOCK_LEAD_MIN SRAM_CLOCK_LEAD_MAX SRAM_BRANCH_DELAY
 export SRAM_BRANCH_BUFFER SRAM_BRANCH_SLOWER HOLD_MARGIN ROUTE_ADJUSTMENT
-export ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS ROUTE_THREADS RCX_RULES
+export DPL_DISPLACEMENT SCAN_STRIPE ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS ROUTE_THREADS RCX_RULES
 export TMPDIR := /tmp
 
 OPENROAD     := openroad -no_init -exit
@@ -29,7 +29,7 @@ LOG           = $(BUILD)/logs
 REPORTS       = $(BUILD)/reports
 TIME          = /usr/bin/env time -f "%e s, %M kB" -o $(LOG)/$(1).time
 
-.PHONY: synth floorplan pdn global_place place cts global_route route ci-flow ci-checks early check-floorplan test clean FORCE
+.PHONY: signoff signoff-run check-final xcheck-synth run-script synth floorplan pdn global_place place cts global_route route ci-flow ci-checks early check-floorplan test clean FORCE
 
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_1_floorplan.odb
@@ -39,24 +39,30 @@ place:        $(BUILD)/3_2_place.odb
 cts:          $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_grt.odb
 route:        $(BUILD)/5_2_route.odb
+final:        $(BUILD)/6_final.odb
+gds:          $(BUILD)/6_final.gds
+views:        $(BUILD)/views/efg_slow.lib $(BUILD)/views/efg_typ.lib $(BUILD)/views/efg_fast.lib
 
 # ----------------------------------------------------------------------------
 # Content hashes
 # ----------------------------------------------------------------------------
 # A stage reruns when the content of its inputs changes, not their dates.
+# The hash covers the stage's files and the value of every setting that
+# they read as ::env(NAME), so a setting reruns only the stages that use it.
 define hash
 	@mkdir -p $(BUILD)/hash $(LOG) $(REPORTS)
-	@cat $(2) | sha256sum > $(1).new
+	@{ cat $(2); for v in $$(grep -ohE 'env\([A-Z_0-9]+\)' $(2) | sort -u | sed -E 's/env\((.*)\)/\1/'); \
+	   do echo "$$v=$${!v}"; done; } | sha256sum > $(1).new
 	@cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
 endef
 
-SETTINGS := Makefile flow/settings.mk $(SCRIPTS)/load.tcl $(SCRIPTS)/parasitics.tcl
+SETTINGS := $(SCRIPTS)/load.tcl $(SCRIPTS)/parasitics.tcl
 
 $(BUILD)/hash/synth: FORCE
-	$(call hash,$@,$(RTL_FILES) Makefile flow/settings.mk $(SCRIPTS)/synth.tcl $(SCRIPTS)/abc.script)
+	$(call hash,$@,$(RTL_FILES) $(SCRIPTS)/synth.tcl $(SCRIPTS)/abc.script)
 
 $(BUILD)/hash/floorplan: FORCE
-	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/macros.tcl $(SCRIPTS)/pins.tcl)
+	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/macros.tcl $(SCRIPTS)/pins.tcl $(SCRIPTS)/read_registers.tcl)
 
 $(BUILD)/hash/pdn: FORCE
 	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/pdn.tcl)
@@ -65,16 +71,25 @@ $(BUILD)/hash/global_place: FORCE
 	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/global_place.tcl)
 
 $(BUILD)/hash/place: FORCE
-	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/place.tcl $(SCRIPTS)/picture.py)
+	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/place.tcl $(SCRIPTS)/scan_chains.tcl $(SCRIPTS)/picture.py)
 
 $(BUILD)/hash/cts: FORCE
 	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_report.tcl)
 
 $(BUILD)/hash/global_route: FORCE
-	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/global_route.tcl $(SCRIPTS)/clock_report.tcl)
+	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/global_route.tcl $(SCRIPTS)/macro_antennas.tcl $(SCRIPTS)/clock_report.tcl)
 
 $(BUILD)/hash/route: FORCE
 	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route.tcl $(SCRIPTS)/clock_report.tcl)
+
+$(BUILD)/hash/final: FORCE
+	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/final.tcl)
+
+$(BUILD)/hash/gds: FORCE
+	$(call hash,$@,$(SCRIPTS)/gds.py)
+
+$(BUILD)/hash/views: FORCE
+	$(call hash,$@,$(SDC_FUNC) $(SCRIPTS)/views.tcl)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -117,6 +132,19 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/hash/route
 	  || (tail -20 $(LOG)/route.log; exit 1)
 	@cat $(REPORTS)/route_clock.txt
 
+$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(BUILD)/hash/final
+	$(call TIME,final) $(OPENROAD) $(SCRIPTS)/final.tcl > $(LOG)/final.log 2>&1 \
+	  || (tail -20 $(LOG)/final.log; exit 1)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/hash/gds
+	$(call TIME,gds) klayout -zz -r $(SCRIPTS)/gds.py > $(LOG)/gds.log 2>&1 \
+	  || (tail -20 $(LOG)/gds.log; exit 1)
+
+# One session a corner, so that no view takes another corner's delays
+$(BUILD)/views/efg_%.lib: $(BUILD)/6_final.odb $(BUILD)/hash/views
+	$(call TIME,views_$*) env CORNER=$* $(OPENROAD) $(SCRIPTS)/views.tcl > $(LOG)/views_$*.log 2>&1 \
+	  || (tail -20 $(LOG)/views_$*.log; exit 1)
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -127,8 +155,27 @@ ci-flow: $(BUILD)/3_1_global_place.odb
 check-floorplan: $(BUILD)/3_2_place.odb
 	CHECK_DB=$(BUILD)/3_2_place.odb $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl
 
+# The same targets on the final database, with the routed clock tree
+check-final: $(BUILD)/6_final.odb
+	set -o pipefail; CHECK_DB=$(BUILD)/6_final.odb CLOCK_REPORT=$(REPORTS)/route_clock.txt \
+	  $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl | tee $(REPORTS)/check_final.txt
+
 early: $(BUILD)/3_1_global_place.odb
 	signoff run signoff/efg.toml -j $(THREADS) --early $(BUILD)/3_1_global_place.odb --out build/signoff-early
+
+# Scan shift and four-state reset simulations of a gate-level netlist; each
+# also runs its deliberately broken inputs, which must fail.
+$(BUILD)/3_2_place.v: $(BUILD)/3_2_place.odb
+	NETLIST_DB=$< NETLIST=$@ $(OPENROAD) $(SCRIPTS)/netlist.tcl > $(LOG)/netlist_place.log 2>&1
+
+gate-sims-%: $(BUILD)/%.v
+	python3 tb/gate/scan_shift.py --build build/gate-sim/scan_$* $< $(REPORTS)/scan_chains.txt
+	python3 tb/gate/scan_shift.py --build build/gate-sim/scan_$*_negative --negative $< $(REPORTS)/scan_chains.txt
+	python3 tb/gate/reset_xcheck.py --build build/gate-sim/xcheck_$* $<
+	python3 tb/gate/reset_xcheck.py --build build/gate-sim/xcheck_$*_negative --negative $<
+
+xcheck-synth: $(BUILD)/1_synth.v
+	python3 tb/gate/reset_xcheck.py --build build/gate-sim/xcheck_synth $<
 
 # ----------------------------------------------------------------------------
 # Test command of every landing
@@ -138,8 +185,32 @@ test:
 	$(MAKE) ci-flow
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) xcheck-synth gate-sims-3_2_place
+
+# ----------------------------------------------------------------------------
+# Sign-off from a clean checkout: GDS, hand-off views, own checks, signoff
+# ----------------------------------------------------------------------------
+# Every step runs even when an earlier one fails, and the target fails at the
+# end if any did, so that one run shows every miss.
+SIGNOFF_STEPS := gds views check-final gate-sims-6_final signoff-run
+
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+# The feed points follow the final grid and are committed.
+signoff/feed_points.toml: $(BUILD)/6_final.odb
+	FEED_DB=$< FEED_TOML=$@ $(OPENROAD) $(SCRIPTS)/feed_points.tcl > $(LOG)/feed_points.log 2>&1
+
+signoff-run: $(BUILD)/6_final.gds signoff/feed_points.toml
+	signoff run signoff/efg.toml -j $(THREADS) --out build/signoff/efg
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Any OpenROAD script with the flow's settings, for reports by hand
+run-script:
+	$(OPENROAD) $(SCRIPT)

@@ -49,9 +49,19 @@ set problems {}
 if {abs($target - 52.0) > 0.01} {
   lappend problems "flow setting UTILIZATION is $::env(UTILIZATION), not 0.52"
 }
-# The tree, hold cells and scan stitching are still to come, so the placed
-# design may sit up to six points below the target, never above it.
-if {$utilization > $target + 1.0 || $utilization < $target - 6.0} {
+# Before routing the tree and hold cells are still to come, so the placed
+# design may sit up to six points below the target. The routed design
+# (with fill) must lie within two points of it.
+set routed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    set routed 1
+    break
+  }
+}
+set below [expr {$routed ? 2.0 : 6.0}]
+set above [expr {$routed ? 2.0 : 1.0}]
+if {$utilization > $target + $above || $utilization < $target - $below} {
   lappend problems [format "utilization %.1f%% is not near %.0f%%" $utilization $target]
 }
 if {abs($aspect - 1.3) > 0.02} {
@@ -106,20 +116,32 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The back-to-back gap and the three channel interiors are hard blockages,
+# and no standard cell lies inside one.
 set hard 0
-set soft 0
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    incr soft
-  } else {
-    incr hard
+  if {[$blockage isSoft]} continue
+  incr hard
+  set keep [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    if {[[$inst getMaster] isFiller]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < [$keep xMax] && [$box xMax] > [$keep xMin] \
+        && [$box yMin] < [$keep yMax] && [$box yMax] > [$keep yMin]} {
+      lappend problems "[$inst getName] lies in a hard blockage"
+    }
   }
 }
-if {$hard < 1} {
-  lappend problems "no hard blockage in the back-to-back gap"
+# The routed database has its blockages removed ahead of fill.
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    incr fillers
+  }
 }
-if {$soft < 6} {
-  lappend problems "$soft soft blockages, not one at each of the six channel mouths"
+if {$hard < 4 && $fillers == 0} {
+  lappend problems "$hard hard blockages, not one in the back-to-back gap and one in each of the three channels"
 }
 result "keep-outs" $problems
 
@@ -238,6 +260,141 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops $flops"
 result "scan flops" $problems
+
+# Chains traced from scan_out back to scan_in through the SCD pins
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set input [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+  }
+  return ""
+}
+
+set problems {}
+set lengths {}
+set stitched 0
+set link_length 0
+set links 0
+for {set i 0} {$i < 8} {incr i} {
+  set net [[$block findBTerm "scan_out\[$i\]"] getNet]
+  set length 0
+  set latches 0
+  set clocks {}
+  set first ""
+  set last ""
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      if {![llength [$net getBTerms]] || [[lindex [$net getBTerms] 0] getName] ne "scan_in\[$i\]"} {
+        lappend problems "chain $i does not reach scan_in\[$i\]"
+      }
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+      if {$last eq ""} {
+        set last $inst
+      } else {
+        lassign [$first getLocation] x1 y1
+        lassign [$inst getLocation] x2 y2
+        set link_length [expr {$link_length + abs($x1 - $x2) + abs($y1 - $y2)}]
+        incr links
+      }
+      set first $inst
+      incr length
+      lappend clocks [clock_port [[$inst findITerm CLK] getNet]]
+      set net [[$inst findITerm SCD] getNet]
+    } elseif {$master eq "sg13g2_dllrq_1"} {
+      incr latches
+      set net [[$inst findITerm D] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] \
+        || [string match sg13g2_and2_* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      lappend problems "chain $i passes through $master"
+      break
+    }
+    if {$net eq "NULL"} {
+      lappend problems "chain $i is open at [$inst getName]"
+      break
+    }
+  }
+  # Clocks from scan_in to scan_out, and the latches where they change
+  set changes 0
+  set clocks [lreverse $clocks]
+  for {set k 1} {$k < [llength $clocks]} {incr k} {
+    if {[lindex $clocks $k] ne [lindex $clocks [expr {$k - 1}]]} {
+      incr changes
+      if {[lindex $clocks [expr {$k - 1}]] ne "apb_pclk" || [lindex $clocks $k] ne "core_clk"} {
+        lappend problems "chain $i passes from [lindex $clocks [expr {$k - 1}]] to [lindex $clocks $k]"
+      }
+    }
+  }
+  if {$changes != $latches} {
+    lappend problems "chain $i changes clock $changes times with $latches lockup latches"
+  }
+  foreach end [list $first $last] {
+    if {$end ne "" && [string match *first_stage_reg* [$end getName]]} {
+      lappend problems "chain $i ends on [$end getName], a synchronizer's first stage"
+    }
+  }
+  lappend lengths $length
+  incr stitched $length
+}
+puts "chain lengths $lengths"
+# Chains follow placement, so neighbours in a chain are neighbours on the die.
+set mean_link [expr {$links ? double($link_length) / $links / [[ord::get_db_block] getDbUnitsPerMicron] : 0.0}]
+puts [format "mean chain link %.1f um" $mean_link]
+if {$mean_link > $::env(SCAN_STRIPE)} {
+  lappend problems [format "mean chain link of %.1f um is longer than a stripe" $mean_link]
+}
+if {$stitched != $flops} {
+  lappend problems "$stitched of $flops scan flops are in the chains"
+}
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2} {
+  lappend problems "chain lengths differ by more than 2"
+}
+result "scan chains" $problems
+
+# ----------------------------------------------------------------------------
+# Clock tree, from the stage's clock report
+# ----------------------------------------------------------------------------
+# Leaves keep room for one more flop, and every SRAM clock pin leads the
+# mean flop latency by 0.5 to 1.0 ns. Insertion and skew are reported.
+if {[info exists ::env(CLOCK_REPORT)]} {
+  set problems {}
+  set file [open $::env(CLOCK_REPORT)]
+  set text [read $file]
+  close $file
+  set clock ""
+  set leads 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^Clock (\S+),} $line -> clock]} continue
+    if {[regexp {^\s+(insertion delay, \S+|skew at flops)\s+(\S+) ns} $line -> name value]} {
+      puts "$clock $name $value ns"
+    } elseif {[regexp {^\s+largest leaf\s+(\d+)} $line -> sinks]} {
+      if {$sinks > $::env(CTS_LEAF_SINKS)} {
+        lappend problems "$clock has a leaf of $sinks sinks"
+      }
+    } elseif {[regexp {^\s+(\S+/A_CLK)\s+\S+ ns,\s+(\S+) ns early} $line -> pin lead]} {
+      incr leads
+      if {$lead < $::env(SRAM_CLOCK_LEAD_MIN) || $lead > $::env(SRAM_CLOCK_LEAD_MAX)} {
+        lappend problems "$pin leads by $lead ns"
+      }
+    }
+  }
+  if {$leads != [llength $macros]} {
+    lappend problems "$leads SRAM clock pins in the report, not [llength $macros]"
+  }
+  result "clock tree" $problems
+}
 
 if {$failed} {
   puts "FAIL floorplan check: $failed groups"

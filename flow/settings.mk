@@ -41,7 +41,13 @@ MACRO_WEST     := 60
 MACRO_GAP_X    := 20
 MACRO_GAP_BACK := 15
 MACRO_HALO     := 10
-MOUTH_DEPTH    := 40
+# Open east end of each channel (um), where the lane select spreads, and
+# the depth beyond the halo kept open along each SRAM pin edge. Of its five
+# rows two hold the read registers and three the SRAM ties, input
+# diodes and repair buffers, with little room for other logic, which would otherwise join cells in
+# different channels across the macros (run r08).
+MOUTH_DEPTH    := 150
+PIN_ROW_DEPTH  := 18.9
 PIN_CLEARANCE  := 40
 SIGNAL_LAYERS  := Metal2-Metal5
 
@@ -49,7 +55,12 @@ SIGNAL_LAYERS  := Metal2-Metal5
 # Placement
 # ----------------------------------------------------------------------------
 PLACE_DENSITY  := 0.60
+# Height of the serpentine stripes along which the scan chains run (um)
+SCAN_STRIPE    := 60
 TIMING_DRIVEN  := 1
+# Legalizer reach in sites and rows, so that a buffer that repair puts over
+# a blocked channel finds a free site at the channel's ends
+DPL_DISPLACEMENT := 1500 150
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -59,6 +70,8 @@ CTS_ROOT_BUFFER     := sg13g2_buf_16
 CTS_LEAF_SINKS      := 7
 CTS_LEAF_DIAMETER   := 60
 CTS_BUFFER_DISTANCE := 250
+# Further options of the tree builder
+CTS_OPTIONS         :=
 # The SRAM clock pins lead the mean flop latency by this much (ns).
 SRAM_CLOCK_LEAD_MIN := 0.5
 SRAM_CLOCK_LEAD_MAX := 1.0
@@ -66,6 +79,10 @@ SRAM_BRANCH_DELAY   := 0.3
 SRAM_BRANCH_BUFFER  := sg13g2_buf_8
 SRAM_BRANCH_SLOWER  := sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1
 HOLD_MARGIN         := 0.05
+# Gated branches are delayed until their mean is within this much (ns) of
+# the free flops' mean.
+GATE_BALANCE_BUFFER    := sg13g2_buf_2
+GATE_BALANCE_TOLERANCE := 0.08
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -1,7 +1,7 @@
 # ============================================================================
 # efg.toml : sign-off configuration of the base revision
 # ============================================================================
-include = "signoff/efg.limits.toml"
+include = ["signoff/efg.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
 [files]

@@ -94,7 +94,7 @@ proc clock_leaf_sinks {pins} {
 # ----------------------------------------------------------------------------
 proc clock_report {file_name} {
   set file [open $file_name w]
-  puts $file "Slack at the slow corner"
+  puts $file "Slack, worst of the slow and fast corners"
   puts $file [format "  %-28s %10.3f ns" "setup WNS" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   puts $file [format "  %-28s %10.3f ns" "setup TNS" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
   puts $file [format "  %-28s %10.3f ns" "hold WNS" [sta::time_sta_ui [sta::worst_slack_cmd min]]]

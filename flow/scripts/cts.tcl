@@ -18,6 +18,18 @@ set_dont_use $dont_use
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
+# The SRAM clock pins stay off the tree builder's nets. It would give them
+# a macro tree of their own and delay the register tree by a chain of
+# buffers to match it, while the SRAM branches below lead the registers.
+set block [ord::get_db_block]
+set sram_clock_terms {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set term [$inst findITerm A_CLK]
+  $term disconnect
+  lappend sram_clock_terms $term
+}
+
 # Leaves of 7 sinks leave room for one more flop under the fanout limit of 8.
 repair_clock_inverters
 clock_tree_synthesis \
@@ -28,17 +40,17 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $::env(CTS_LEAF_DIAMETER) \
   -macro_clustering_size        $::env(CTS_LEAF_SINKS) \
   -distance_between_buffers     $::env(CTS_BUFFER_DISTANCE) \
-  -repair_clock_nets
+  -repair_clock_nets {*}$::env(CTS_OPTIONS)
 
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
 
 # ----------------------------------------------------------------------------
 # SRAM clock branch
 # ----------------------------------------------------------------------------
 # Port budgets and latencies follow the built tree from here on.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_constraints
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/scripts/clock_report.tcl
 
@@ -75,22 +87,130 @@ proc remove_idle_buffers {net} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Clock gates against the free branches
+# ----------------------------------------------------------------------------
+# The tree builder gives each gate's branch its own subtree and leaves it
+# about 0.35 ns ahead of the free leaves (run r08). Buffers ahead of each
+# early gate's clock pin bring its flops' mean to the free flops' mean.
+proc gated_flop_pins {net} {
+  set pins {}
+  if {$net eq "NULL"} {
+    return $pins
+  }
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend pins {*}[gated_flop_pins [[$inst findITerm X] getNet]]
+    } elseif {[string match sg13g2_sdf* $master]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $pins
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+  set pins [gated_flop_pins [[$inst findITerm GCLK] getNet]]
+  if {[llength $pins] && [llength [clock_latencies core_clk [lrange $pins 0 0]]]} {
+    lappend gates $inst $pins
+  }
+}
+set free_pins {}
+set gated_names [dict create]
+foreach {gate pins} $gates {
+  foreach pin $pins {
+    dict set gated_names [get_full_name $pin] 1
+  }
+}
+foreach pin [clock_flop_pins core_clk] {
+  if {![dict exists $gated_names [get_full_name $pin]]} {
+    lappend free_pins $pin
+  }
+}
+
+set gate_buffer [[ord::get_db] findMaster $::env(GATE_BALANCE_BUFFER)]
+set inserted 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  estimate_parasitics -placement
+  set free_mean [lindex [clock_statistics [clock_latencies core_clk $free_pins]] 2]
+  set settled 1
+  foreach {gate pins} $gates {
+    set gate_mean [lindex [clock_statistics [clock_latencies core_clk $pins]] 2]
+    set early [expr {($free_mean - $gate_mean) * 1e9}]
+    if {$pass == 0 || $early > $::env(GATE_BALANCE_TOLERANCE)} {
+      puts [format "Clock gate %s: %d flops, %.3f ns ahead of the free flops" \
+        [$gate getName] [llength $pins] $early]
+    }
+    if {$early <= $::env(GATE_BALANCE_TOLERANCE)} continue
+    set clock_term [$gate findITerm CLK]
+    set tree_net [$clock_term getNet]
+    set buffer [odb::dbInst_create $block $gate_buffer "gate_balance_$inserted"]
+    lassign [$gate getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "gate_balance_$inserted"]
+    $net setSigType CLOCK
+    $clock_term disconnect
+    $clock_term connect $net
+    [$buffer findITerm A] connect $tree_net
+    [$buffer findITerm X] connect $net
+    incr inserted
+    set settled 0
+  }
+  if {$settled} break
+}
+puts "Clock gates: $inserted balance buffers"
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
+estimate_parasitics -placement
+
 set flop_mean [lindex [clock_statistics [clock_latencies core_clk [clock_flop_pins core_clk]]] 2]
 set lead_low  $::env(SRAM_CLOCK_LEAD_MIN)
 set lead_high $::env(SRAM_CLOCK_LEAD_MAX)
 set target [expr {$flop_mean - ($lead_low + $lead_high) / 2.0e9}]
 
 set bands [dict create]
-foreach pin [clock_sram_pins] {
-  set term [sta::sta_to_db_pin $pin]
+foreach term $sram_clock_terms {
   dict lappend bands [lindex [[$term getInst] getLocation] 1] $term
+}
+
+# Tree path from the leaf of the nearest flop whose clock is not gated
+set free_leaves {}
+foreach pin [clock_flop_pins core_clk] {
+  set term [sta::sta_to_db_pin $pin]
+  set chain [tree_chain [$term getNet]]
+  if {![llength $chain]} continue
+  set top [[sta::sta_to_db_pin [lindex $chain end]] getInst]
+  if {![llength [[[$top findITerm A] getNet] getBTerms]]} continue
+  lappend free_leaves [$term getInst] $chain
+}
+
+proc nearest_chain {x y} {
+  global free_leaves
+  set best ""
+  foreach {inst chain} $free_leaves {
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set found $chain
+    }
+  }
+  if {$best eq ""} {
+    error "cts.tcl: no flop on an ungated leaf of core_clk"
+  }
+  return $found
 }
 
 set branches {}
 dict for {row terms} $bands {
   set name sram_clock_[expr {[llength $branches] / 4}]
-  set chain [tree_chain [[lindex $terms 0] getNet]]
-  set old_nets [lsort -unique [lmap term $terms {$term getNet}]]
+  set box [[lindex $terms 0] getBBox]
+  set chain [nearest_chain [$box xMin] [$box yMin]]
 
   # Deepest tree net that still leaves room for the branch buffer
   set arrivals {}
@@ -122,11 +242,7 @@ dict for {row terms} $bands {
   [$buffer findITerm X] connect $branch_net
   [$buffer findITerm A] connect [lindex $chain [expr {2 * $level}]]
   foreach term $terms {
-    $term disconnect
     $term connect $branch_net
-  }
-  foreach net $old_nets {
-    remove_idle_buffers $net
   }
   lappend branches $buffer [lmap {net pin} $chain {set net}] $level $terms
 }
@@ -167,17 +283,62 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
+
+# ----------------------------------------------------------------------------
+# Leaves over the sink limit
+# ----------------------------------------------------------------------------
+# A leaf with more than CTS_LEAF_SINKS sinks gets a second driver of the same
+# cell for its eastern half, so that a late flop can still join any leaf.
+set split 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set sinks {}
+  set clocked 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    lappend sinks [list [lindex [[$term getInst] getLocation] 0] $term]
+    if {[[$term getMTerm] getName] in {CLK A_CLK}} {
+      set clocked 1
+    }
+  }
+  if {!$clocked || [llength $sinks] <= $::env(CTS_LEAF_SINKS)} continue
+  set sinks [lsort -integer -index 0 $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set clone [odb::dbInst_create $block [$inst getMaster] "leaf_split_$split"]
+  lassign [[[lindex $sinks end 1] getInst] getLocation] x y
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  set clone_net [odb::dbNet_create $block "leaf_split_$split"]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$inst findITerm A] getNet]
+  [$clone findITerm X] connect $clone_net
+  foreach entry [lrange $sinks $half end] {
+    set term [lindex $entry 1]
+    $term disconnect
+    $term connect $clone_net
+  }
+  incr split
+}
+puts "Clock leaves: $split split"
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
 
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-read_sdc $::env(SDC_FUNC)
+read_constraints
 estimate_parasitics -placement
+# The tree builder clones clock gates onto their enable nets, which leaves
+# those nets without repair (one at 0.4 pF and a 7.7 ns slew in run r08).
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-detailed_placement
+detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
 optimize_mirroring
 check_placement -verbose
 global_connect

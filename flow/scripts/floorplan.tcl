@@ -84,5 +84,10 @@ repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 set_dft_config -max_chains 8 -clock_mixing clock_mix
 scan_replace
 
+# ----------------------------------------------------------------------------
+# Read registers
+# ----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/scripts/read_registers.tcl
+
 report_design_area
 write_db $::env(BUILD)/2_1_floorplan.odb

@@ -19,6 +19,15 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
 }
 
 # ----------------------------------------------------------------------------
+# Diodes at the SRAM pins
+# ----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/scripts/macro_antennas.tcl
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
 # Congestion is allowed so that a failed run still leaves its database and

@@ -112,15 +112,27 @@ set gap_bottom [expr {[dict get $band_bottom bank2] + $macro_height}]
 set gap_top    [dict get $band_bottom bank1]
 blockage $macro_left $gap_bottom $macro_right $gap_top 0
 
-# Channel mouths, so that unrelated logic does not fill them
+# Channel interiors. Only rows along a pin edge (the read registers, the
+# SRAM input logic and its hold cells) and the east mouth of each channel
+# take cells. All other logic lies in the east strip and the west column,
+# so that no unit straddles an SRAM band: over a macro only the horizontal
+# Metal5 is free, and a net between two channels must go round the columns
+# (run r07: 695 such nets, setup -3.28 ns at global route). The channels
+# stay open for the east-west wiring between the pin rows and the strip.
+set pin_row $::env(PIN_ROW_DEPTH)
 set mouth $::env(MOUTH_DEPTH)
-foreach {upper lower} {tile bank0 bank0 bank1 bank2 bank3} {
-  set channel_top    [dict get $band_bottom $upper]
-  set channel_bottom [expr {[dict get $band_bottom $lower] + $macro_height}]
-  blockage $macro_left [expr {$channel_bottom + $halo}] [expr {$macro_left + $mouth}] \
-    [expr {$channel_top - $halo}] 1
-  blockage [expr {$macro_right - $mouth}] [expr {$channel_bottom + $halo}] $macro_right \
-    [expr {$channel_top - $halo}] 1
+set channels {}
+foreach {upper lower upper_pins lower_pins} {
+  tile  bank0 1 0
+  bank0 bank1 1 1
+  bank2 bank3 1 1
+} {
+  set channel_top    [expr {[dict get $band_bottom $upper] - $halo}]
+  set channel_bottom [expr {[dict get $band_bottom $lower] + $macro_height + $halo}]
+  set free_top    [expr {$upper_pins ? $channel_top - $pin_row : $channel_top}]
+  set free_bottom [expr {$lower_pins ? $channel_bottom + $pin_row : $channel_bottom}]
+  blockage $macro_left $free_bottom [expr {$macro_right - $mouth}] $free_top 0
+  lappend channels $upper $lower $free_bottom $free_top
 }
 
 puts [format "Macros: columns at %.2f and %.2f um, channels %.1f um" \

@@ -7,6 +7,11 @@ load_checkpoint 3_1_global_place.odb
 set reports $::env(BUILD)/reports
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/scripts/scan_chains.tcl
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
@@ -16,7 +21,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # Detailed placement
 # ----------------------------------------------------------------------------
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
 optimize_mirroring
 global_connect
 check_placement -verbose
@@ -27,7 +32,7 @@ check_placement -verbose
 # Hold waits for the clock tree, where the real skew is known.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-detailed_placement
+detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
 check_placement -verbose
 global_connect
 

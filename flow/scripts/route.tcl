@@ -20,7 +20,12 @@ check_placement -verbose
 # Fill
 # ----------------------------------------------------------------------------
 # Fill goes in ahead of the router, so that it routes around finished rows.
-# Decap cells are left out because they break rule M1.b.
+# Decap cells are left out because they break rule M1.b. The channel
+# blockages kept logic out of the channels during placement; they go now,
+# so that every row is filled.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
