@@ -88,7 +88,9 @@ GATE_BALANCE_TOLERANCE := 0.08
 # Routing
 # ----------------------------------------------------------------------------
 # Capacity held back on each layer for the detailed router
-ROUTE_ADJUSTMENT    := Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15
+ROUTE_ADJUSTMENT    := Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 1.0
+# Layers of the global router: TopMetal1 only with no capacity (global_route.tcl)
+GRT_LAYERS          := Metal2-TopMetal1
 ANTENNA_DIODE       := sg13g2_antennanp
 ANTENNA_MARGIN      := 30
 FILL_CELLS          := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -13,7 +13,12 @@ set reports $::env(BUILD)/reports
 # ----------------------------------------------------------------------------
 # The tracks on the cell grid are made with the floorplan. Metal2 is held
 # back most, since crowding it slows the detailed router.
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+# The global router takes a layer as blocked where a macro obstructs the
+# layer below and the routing range ends above, so with Metal5 on top it
+# routes nothing over the SRAMs (run r15: Metal5 capacity 976,982 against
+# 1,165,974). TopMetal1 joins the range with no capacity, which leaves Metal5
+# over the macros to the router. Detailed routing stops at Metal5.
+set_routing_layers -signal $::env(GRT_LAYERS) -clock $::env(GRT_LAYERS)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -35,6 +40,7 @@ global_connect
 global_route -congestion_iterations 100 -allow_congestion -verbose \
   -congestion_report_file $reports/global_route_congestion.rpt
 
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 write_db $::env(BUILD)/5_1_grt.odb
 
 # ----------------------------------------------------------------------------

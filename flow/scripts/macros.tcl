@@ -112,6 +112,13 @@ set gap_bottom [expr {[dict get $band_bottom bank2] + $macro_height}]
 set gap_top    [dict get $band_bottom bank1]
 blockage $macro_left $gap_bottom $macro_right $gap_top 0
 
+# Column gap, kept for north-south wiring over its whole height
+set gap_left  [expr {$macro_left + $macro_width + $halo}]
+set gap_right [expr {[snap [lindex $column_left 1] $core_left $site_width] - $halo}]
+if {$gap_right > $gap_left} {
+  blockage $gap_left $core_bottom $gap_right $core_top 0
+}
+
 # Channel interiors. Only rows along a pin edge (the read registers, the
 # SRAM input logic and its hold cells) and the east mouth of each channel
 # take cells. All other logic lies in the east strip and the west column,

@@ -33,7 +33,8 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-set route_args [list -output_drc $reports/route_drc.rpt -verbose 1]
+set route_args [list -output_drc $reports/route_drc.rpt -verbose 1 \
+  -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] end]]
 detailed_route {*}$route_args
 
 # A second round frees space for diodes on the nets that still fail.
