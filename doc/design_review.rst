@@ -88,8 +88,10 @@ built yet" names a run that does not exist so far.
      - serious
      - The macro columns start about 60 um from the west edge, and the
        writer sits in that column with the ``bm_`` pins in front of it.
-     - flow/check_floorplan.tcl (no pin faces a macro, run in CI). Global
-       route and the sign-off port budgets are not run yet.
+     - flow/check_floorplan.tcl (no pin faces a macro, run in CI). The
+       global route of r16 ends with 2,198 overflow, most of it on Metal4
+       over the write-data crossing between the read channels. The
+       sign-off port budgets are not run yet.
    * - DR-8
      - An APB write to tile 0 just before the strobe could land after the
        prefetch, and 256 mirrors used old coefficients.
@@ -104,8 +106,9 @@ built yet" names a run that does not exist so far.
        pin edge.
      - minor
      - The read registers stand in two rows along each pin edge.
-     - Not built yet. The read registers are placed by the global placer,
-       and no script places them in rows.
+     - flow/scripts/read_registers.tcl places all 512 read registers in
+       the two rows nearest each pin edge (from r08). The D2 slack at
+       sign-off is not measured yet.
    * - DR-10
      - The slow Liberty gives 1.06 to 1.09 ns hold on A_DIN and A_BM and up
        to 1.38 ns on A_ADDR. A write-data flop 20 um from its pin missed hold
@@ -113,7 +116,10 @@ built yet" names a run that does not exist so far.
      - minor
      - The SRAM clock branch arrives 0.5 to 1.0 ns early at slow, and up to
        500 hold delay cells are budgeted.
-     - Not run yet. Hold waits for the clock tree.
+     - Hold repair after the tree at the slow and fast corners together
+       leaves +0.019 ns (r15, estimated parasitics). At global route the
+       fast corner reads -1.222 ns on the west-column write buffer, whose
+       clock leaves are driven from 1,260 um away.
    * - R2-1
      - The Y equation had no base row and B was not derived from
        step_index. One tile set at base 100 showed bitmap row 100 on all 24

@@ -234,3 +234,61 @@ The late change adds about 10 to 20 cells next to ``efg_issue_stop`` and one
 flop on an ungated ``core_clk`` leaf off the SRAM branch. The issue
 controller's region is kept below 60% density so that the new cells fit
 without moving others, and every leaf keeps one free slot (section 6.1).
+
+10. As built
+============
+
+10.1 Outline at RTL freeze
+--------------------------
+
+The RTL was frozen after run r06. The outline follows from the measured
+area of run r15 in the following table. The growth factor covers scan
+flops, ties, repair, the clock tree and hold cells (1.36 was measured from
+synthesis to detailed placement in r06).
+
+==========================================  ===================================
+Item                                        Value (run r15)
+==========================================  ===================================
+Cells at synthesis, ABC buffers removed     606,189 um2 (40,913 cells)
+Growth factor                               1.40
+Ten SRAMs                                   1,501,024 um2
+Core area at 52%                            (606,189 x 1.40 + 1,501,024) /
+                                            0.52 = 4.519 mm2
+Core on the site grid                       5,049 sites x 0.48 um = 2,423.52 um
+                                            by 492 rows x 3.78 um = 1,859.76 um
+Aspect                                      1.303
+Die                                         core and 10.08 um on each side
+Placed cells                                809,447 um2 (55,313 cells),
+                                            51.3% with the SRAMs
+==========================================  ===================================
+
+10.2 Floorplan
+--------------
+
+The columns start 60 um from the west core edge with a 20 um gap, as
+planned. The interior of each channel is a hard placement blockage, so that
+the logic of a unit never lies on both sides of an SRAM band. Open are five
+rows (18.9 um beyond the 10 um halo) along each pin edge and the east
+150 um of each channel. The pin rows hold the two rows of read registers
+(placed by flow/scripts/read_registers.tcl), the SRAM ties, a diode at
+every SRAM input and the repair buffers of the SRAM nets. The blockages are
+removed ahead of fill.
+
+The global router treats a layer as blocked where a macro obstructs the
+layer below and the routing range ends above. TopMetal1 therefore joins the
+global router's range with no capacity, which leaves Metal5 over the SRAMs
+to it. Detailed routing ends at Metal5.
+
+10.3 Clock tree and scan
+------------------------
+
+The SRAM clock pins are kept off the tree builder and hang on branch
+buffers taken from the nearest ungated leaf path, placed where they reach
+the SRAMs 0.5 to 1.0 ns before the mean of the flops. A buffer is added
+ahead of each clock gate whose flops arrive more than 0.08 ns ahead of the
+free flops, and a leaf of more than seven sinks gets a second driver.
+
+The chains follow a serpentine of 60 um stripes, 682 or 683 flops each. The
+APB flops lead chain 0, followed by the lockup latch. Each ``scan_out`` is
+the last flop's Q ANDed with ``scan_en``, so it stays low in functional
+mode, as in the RTL.

@@ -91,8 +91,13 @@ GATE_BALANCE_TOLERANCE := 0.08
 ROUTE_ADJUSTMENT    := Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 1.0
 # Layers of the global router: TopMetal1 only with no capacity (global_route.tcl)
 GRT_LAYERS          := Metal2-TopMetal1
+# Congestion iterations of each global-route phase (clock nets, then the rest)
+GRT_ITERATIONS      := 20
 ANTENNA_DIODE       := sg13g2_antennanp
 ANTENNA_MARGIN      := 30
+ANTENNA_ITERATIONS  := 2
+# Detailed-route iterations; the router's default is 64
+DRT_ITERATIONS      := 8
 FILL_CELLS          := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 ROUTE_THREADS       := 8
 # Extraction rules of the router's own flow, until sign-off extracts

@@ -3,6 +3,8 @@
 # ============================================================================
 include = ["signoff/efg.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
+# 55,000 cells and ten SRAMs flat: every tool gets four times its time-out.
+patience = 4
 
 [files]
 synth = "build/efg/1_synth.v"
@@ -37,3 +39,8 @@ top      = "efg_issue_tb"
 files    = ["tb/efg_issue_tb.sv"]
 plusargs = ["+case=workload", "+case=conflict_free", "+case=backpressure", "+case=clamp", "+case=stress",
             "+case=steep"]
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_0"]
+reason = "lockup latch where scan chain 0 passes from apb_pclk to core_clk flops"

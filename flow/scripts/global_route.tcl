@@ -37,7 +37,7 @@ global_connect
 # ----------------------------------------------------------------------------
 # Congestion is allowed so that a failed run still leaves its database and
 # report for the congestion map.
-global_route -congestion_iterations 100 -allow_congestion -verbose \
+global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose \
   -congestion_report_file $reports/global_route_congestion.rpt
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)

@@ -13,7 +13,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 # ----------------------------------------------------------------------------
 # Antennas on the global routes
 # ----------------------------------------------------------------------------
-repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
@@ -33,19 +33,11 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
+# The routing layers set above (Metal2 to Metal5) bound the router.
 set route_args [list -output_drc $reports/route_drc.rpt -verbose 1 \
-  -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] end]]
+  -droute_end_iter $::env(DRT_ITERATIONS)]
 detailed_route {*}$route_args
 
-# A second round frees space for diodes on the nets that still fail.
-if {[check_antennas]} {
-  remove_fillers
-  repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-  detailed_route {*}$route_args
-}
 check_antennas -report_file $reports/route_antennas.txt
 
 write_db $::env(BUILD)/5_2_route.odb

@@ -1,0 +1,131 @@
+.. ===========================================================================
+.. r08_first_full_pass.rst : floorplan, scan and clock tree of the full pass
+.. ===========================================================================
+
+=============================================
+r08 to r16 Floorplan, scan and clock tree
+=============================================
+
+1. Runs
+=======
+
+Runs r08 to r16 rebuilt the design from synthesis with the changes below,
+each from a committed or recorded state, with four threads. Setup is the
+worst of the slow and fast corners (slow binds), with 0.26 ns uncertainty
+and 5% derates. Placed figures use ideal clocks, clock tree figures
+propagated clocks, both with placement-estimated parasitics. The RTL is
+that of r06 in every run except r10.
+
+====  ============================================  =============  =============  ==========  =====================
+Run   Change                                        Placed WNS ns  Tree WNS ns    Tree skew   Result
+====  ============================================  =============  =============  ==========  =====================
+r08   Channel interiors blocked, pin rows 26.5 um   -0.247         -0.780         1.347 ns    diodes did not fit
+r09   Pin rows 45.4 um, SRAM clocks off the tree    -0.382         -0.569         1.180 ns    tree trial on r08
+r10   Lane arithmetic as four weights (reverted)    -0.924         --             --          5,082 more cells
+r11   Gates balanced, leaves split, scan_en free    -0.021         -0.146         1.130 ns    overflow 35,678
+r12   Pin rows 11.3 um, mouths 150 um               --             --             --          legalizer failed
+r13   Pin rows 18.9 um, legalizer reach 1,500 sites -0.201         -0.886         1.236 ns    overflow 47,649
+r14   Scan chain order fixed                        -0.161         -2.091         1.097 ns    gate enable 7.7 ns
+r15   repair_design after the tree                  -0.161         -0.201         1.097 ns    overflow 22,631
+r16   Metal5 over the SRAMs open to global route    -0.161         -0.201         1.097 ns    see section 6
+====  ============================================  =============  =============  ==========  =====================
+
+The overflow figures are those of a global route with no congestion
+iterations, which shows where demand exceeds capacity.
+
+2. Channels and pin rows (r08, r09, r11 to r13)
+================================================
+
+Run r07 showed 695 nets with pins above and below an SRAM band. The placer
+had put logic of one unit in several channels. From r08 the channel
+interiors are hard placement blockages. Only rows along each pin edge and
+the east mouth of each channel take cells, so all other logic lies in the
+east strip and the west column. The blockages are removed ahead of fill.
+
+The pin rows had to be sized three times. At 26.5 um (r08) the 1,392 SRAM
+diodes did not fit and detailed placement stopped (``DPL-0036``). At 45.4
+um (r09 to r11) lane-select logic settled in the pin rows of both read
+channels and joined them across the macros. At 11.3 um (r12) the buffers of
+repair had no free site within reach. Five rows (18.9 um) hold the two rows
+of read registers, the SRAM ties, the input diodes and repair buffers, and
+the legalizer may move a cell up to 1,500 sites to the channel ends. The
+diodes now go only on SRAM inputs, because each read register stands beside
+its output pin.
+
+3. Clock tree (r08, r09, r11, r14, r15)
+=======================================
+
+At r08 the tree builder gave the SRAM clock pins a macro tree of their own
+and delayed the register tree by nine sg13g2_buf_16 to match it::
+
+  delaybuf_94_core_clk  sg13g2_buf_16  1.636 ns fanout 1
+  ...
+  delaybuf_86_core_clk  sg13g2_buf_16  0.718 ns fanout 1
+
+From r09 the SRAM clock pins are disconnected before the tree is built and
+hang on branches from the nearest ungated leaf path afterwards, which cut
+0.2 to 0.4 ns of insertion. The gated branches still arrived about 0.35 ns
+ahead of the free flops (r11 histogram, 3,108 gated flops between 2.2 and
+2.8 ns, 2,165 free flops between 2.6 and 3.6 ns), which cost the lane path
+0.41 ns of its capture clock. From r11 a buffer goes ahead of each early
+gate's clock pin until its flops' mean lies within 0.08 ns of the free
+flops' mean (63 buffers in r15), and leaves over seven sinks get a second
+driver (24 in r15), so that the largest leaf has seven sinks.
+
+The skew that remains (1.10 ns) comes from the west column. Its leaves are
+driven from the tree about 1,260 um away, over the macro columns, and reach
+3.3 to 3.7 ns against a mean of 3.0 ns.
+
+At r14 the tree builder had cloned clock gates of the write buffer onto
+their enable net, which repair never saw::
+
+  3  0.402  7.708  5.564  10.524 ^ _148803_/Y (sg13g2_nor3_1)
+  -2.091   slack (VIOLATED)
+
+From r15 ``repair_design`` runs after the tree, ahead of timing repair.
+
+4. Scan chains (r13, r14)
+=========================
+
+At r13 the chains were ordered by x first, because the last of three
+stable sorts ranks first. A read register at y = 215 um fed the scan input
+of one at y = 907 um, and the floorplan check now measured a mean chain link
+of 418 um. From r14 the stripes rank first. The floorplan check fails a
+mean link longer than a stripe (60 um) and was seen to fail on the r13
+order and on a database with one scan input cut.
+
+The shift and four-state simulations of the placed netlist found every
+chain's last flop without a reset, so ``scan_out`` was unknown after reset
+in functional mode. From r14 each ``scan_out`` is the last flop's Q ANDed
+with ``scan_en``, which keeps it low in functional mode as in the RTL.
+
+5. Lane arithmetic (r10)
+========================
+
+The worst placed paths at r08 and r09 ran from ``lane_pixels`` to
+``u_lane[*].u_lane.value``. The lane was rewritten as a sum of four
+weighted corners, which is exact for every input (the bench passed). A
+synthesis of the lane alone gave 1,537 cells against 810 and only 0.11 ns
+more slack, and the full design grew by 5,082 cells and placed at
+-0.924 ns, so the change was reverted. From r11 the lane paths meet
+placement within 0.04 ns, and the clock gate balancing took back their
+skew.
+
+6. Global route (r15, r16)
+==========================
+
+With Metal5 as the top routing layer the global router treats Metal5 over
+each SRAM as blocked, because the macro obstructs Metal4 below it and the
+routing range ends above it. The resource report of r15 shows it::
+
+  Metal5     Horizontal     976982        799843          18.13%
+
+and with TopMetal1 added to the global router's range at zero capacity::
+
+  Metal5     Horizontal    1165974        946433          18.83%
+  TopMetal1              0             0            0.00%
+
+The horizontal overflow of a route without iterations fell from 4,341 to
+518. Detailed routing is limited to Metal5 by ``-top_routing_layer``.
+The vertical overflow (18,795) lies over the macros between the read
+channels and at the mouths of the displacement channel and read channel B.

@@ -52,13 +52,23 @@ make test
 It runs `signoff run signoff/efg.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies), the
-early sign-off on the placed database and the floorplan check. `.ci/run`
-calls it. A clean run takes about nine minutes on four threads.
+early sign-off on the placed database, the floorplan and scan check on the
+placed database, and the gate-level scan shift and four-state reset
+simulations of the placed netlist with their deliberately broken inputs.
+`.ci/run` calls it. A clean run took 11 minutes on four threads.
 
-Other targets: `make synth`, `make floorplan`, `make place`,
-`bash tb/run_bench.sh` (top bench alone), `bash tb/run_issue_bench.sh`
-(issue controller bench alone) and `python3 tests/gen_cases.py` (regenerates
-the model's cases in `tests/cases/`).
+`make signoff` builds the routed database, the GDS and the hand-off views
+(`build/efg/views/`: LEF, Liberty at slow, typical and fast, SPEF, SDC, and
+`build/efg/6_final.v`), runs the floorplan check on the final database
+(with the clock tree figures), the scan shift and four-state simulations
+of the final netlist, and `signoff run signoff/efg.toml` in full. It takes
+hours and runs outside CI.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make global_route`, `make route`, `bash tb/run_bench.sh` (top bench
+alone), `bash tb/run_issue_bench.sh` (issue controller bench alone) and
+`python3 tests/gen_cases.py` (regenerates the model's cases in
+`tests/cases/`).
 
 ## Tools
 
