@@ -314,6 +314,10 @@ for {set i 0} {$i < 8} {incr i} {
     } elseif {$master eq "sg13g2_dllrq_1"} {
       incr latches
       set net [[$inst findITerm D] getNet]
+      set feeder [$net getFirstOutput]
+      if {$feeder ne "NULL" && [string match *first_stage_reg* [[$feeder getInst] getName]]} {
+        lappend problems "chain $i has a synchronizer's first stage ahead of its lockup latch"
+      }
     } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] \
         || [string match sg13g2_and2_* $master]} {
       set net [[$inst findITerm A] getNet]

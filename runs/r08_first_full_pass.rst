@@ -129,3 +129,54 @@ The horizontal overflow of a route without iterations fell from 4,341 to
 518. Detailed routing is limited to Metal5 by ``-top_routing_layer``.
 The vertical overflow (18,795) lies over the macros between the read
 channels and at the mouths of the displacement channel and read channel B.
+
+Two trials from r15's netlist gave the crossing between the read channels
+more room. A west column of 100 um with an 80 um column gap kept free of
+cells (r16b) placed at -1.315 ns, with the issue loop worst
+(``u_issue.group_block[107]_reg`` to ``u_issue.window_top[0]_reg``), and its
+clock tree reached 4.6 to 8.5 ns of insertion (skew 3.9 ns, hold -2.9 ns).
+A west column of 140 um (r16w) placed at -2.196 ns. Both narrow the east
+strip, where the issue loop and lane select live, so neither was taken
+further, and the first full pass routes the r16 database.
+
+7. Global route and detailed routing (r16)
+==========================================
+
+With 20 congestion iterations in each phase the global route of r16 ends
+with this report::
+
+  Metal2          470844        185011           39.29%     0 /  1 / 22
+  Metal3          715406        331119           46.28%     3 /  0 / 28
+  Metal4          621524        101691           16.36%     1 /  6 / 1387
+  Metal5         1007350        179950           17.86%     8 /  1 / 761
+  Total          2815124        797771           28.34%    12 /  8 / 2198
+
+Setup reads -2.932 ns at the slow corner (the write enable of
+``bank_r1_c0`` into its SRAM, whose clock leads by 1.08 ns, and the read
+data of ``read_data[5]_reg`` into the lane select) and hold -1.222 ns at
+the fast corner (``u_bitmap_writer.completed`` into
+``u_bitmap_writer.buffer`` in the west column, capture clock 3.27 ns
+against a launch of 1.90 ns). The clock skew at the flops grew from 1.10 ns
+to 2.03 ns with global-route parasitics. No repair was run at global route.
+Detailed routing was started on this database with eight iterations, so
+that a first GDS and a full sign-off run exist, although the guide for
+detailed routing asks for no overflow and timing nearly met.
+
+8. Checks ahead of the routed database
+======================================
+
+Sign-off's logic group was run on a database written by final.tcl from the
+global-routed r16 database, while detailed routing ran. It found:
+
+* Nets that share a name with an instance (the balance and split buffers
+  of the tree stage and their nets), which Yosys refuses to read back.
+  final.tcl now renames such nets (61 of them).
+* ``apb_pstrb``, unread by design, and the crossings of the APB handshake,
+  which are now listed in signoff/efg.toml.
+* ``u_apb_reset_sync.first_stage_reg`` as the last APB flop of chain 0,
+  where it feeds the lockup latch. scan_chains.tcl now keeps a first stage
+  from that place and the floorplan check fails it, but the r16 database
+  was stitched before the fix.
+* 101 registers of ``u_displacement.record_word[1]`` whose next states
+  differ from the RTL in the rtl check, while equiv (final netlist against
+  the synthesized one) passes. This is not diagnosed.

@@ -44,3 +44,31 @@ plusargs = ["+case=workload", "+case=conflict_free", "+case=backpressure", "+cas
 what   = "latch"
 names  = ["scan_lockup_0"]
 reason = "lockup latch where scan chain 0 passes from apb_pclk to core_clk flops"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pstrb"]
+reason = "every APB write stores a whole word, so the byte strobes are ignored (interface, APB section)"
+
+# ----------------------------------------------------------------------------
+# Crossings between apb_pclk and core_clk
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.u_handshake.request_toggle_reg", "u_apb.u_handshake.acknowledge_toggle_reg"]
+modes  = ["func"]
+reason = "request and acknowledge toggles of the APB handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_apb_reset_sync.second_stage_reg", "u_core_reset_sync.second_stage_reg"]
+modes  = ["func"]
+reason = "each domain takes the other's synchronized reset as a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.request_status_reg", "u_apb.request_write_reg", "u_apb.request_rows_done_reg",
+          "u_apb.request_tile_hi_reg", "u_apb.request_commit_reg", "tile_write_address", "tile_write_data",
+          "u_apb.response_error_reg", "u_apb.response_data"]
+modes  = ["func"]
+reason = "request and response payload, held stable from before its toggle until the acknowledge; the capture enable follows the synchronized toggle"

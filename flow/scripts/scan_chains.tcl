@@ -144,6 +144,18 @@ for {set i 0} {$i < $others} {incr i} {
 proc first_stage {inst} {
   return [string match *first_stage_reg* [$inst getName]]
 }
+# Nor does one feed the lockup latch at the end of chain 0's APB flops.
+set apb_last [expr {[llength $apb] - 1}]
+set chain [lindex $chains 0]
+for {set tries 0} {$tries < 8 && $apb_last > 0 && [first_stage [lindex $chain $apb_last]]} {incr tries} {
+  set chain [lreplace $chain [expr {$apb_last - 1}] $apb_last [lindex $chain $apb_last] \
+    [lindex $chain [expr {$apb_last - 1}]]]
+}
+if {$apb_last >= 0 && [first_stage [lindex $chain $apb_last]]} {
+  error "scan_chains.tcl: the lockup latch would follow a synchronizer's first stage"
+}
+lset chains 0 $chain
+
 set checked {}
 foreach chain $chains {
   set last [expr {[llength $chain] - 1}]

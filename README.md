@@ -14,33 +14,36 @@ leave through a 16-entry FIFO to the mirror formatter. The block is one
 flat level in IHP SG13G2 at 115 MHz, built with the project's own Yosys
 and OpenROAD Tcl flow.
 
-![Placement of run r06](runs/place.png)
+![Placement of run r15](runs/place.png)
 
-The picture shows run r06 after detailed placement: the ten SRAMs in the
-bands of the floorplan on the west, the logic in the channels and the east
-strip.
+The picture shows run r15 after detailed placement: the ten SRAMs in two
+columns of five bands on the west, the read registers in rows along their
+pin edges, the blocked channel interiors, and the logic in the east strip,
+the channel mouths and the west column.
 
 ## Targets and results
 
-The block is **not signed off**. It has been taken through detailed
-placement only. The following table gives each target of the specification
-against the latest measured figure and the run that gave it.
+The block is **not signed off**. The RTL is frozen (section Status). The
+following table gives each target of the specification against the latest
+measured figure and the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.695 ns at slow, 1.08 V, 125 C, 5% OCV | WNS -0.032 ns placed, ideal clocks, estimated parasitics (limit for the trial netlist -0.43 ns) | r06 |
-| Hold | 50 ps uncertainty, slow and fast | +0.057 ns slow and -0.144 ns fast after the clock tree | r07 |
-| Clock tree | leaves of at most 7 sinks, SRAMs 0.5 to 1.0 ns early | 7 sinks, SRAMs 0.53 to 0.66 ns early, skew 0.556 ns | r07 |
+| Core clock | 8.695 ns at slow, 1.08 V, 125 C, 5% OCV | WNS -0.201 ns after the clock tree (estimated parasitics); -2.932 ns at global route | r15, r16 |
+| Hold | 50 ps uncertainty, slow and fast | +0.019 ns after the tree; -1.222 ns at global route (fast) | r15, r16 |
+| Clock tree | leaves of at most 7 sinks, SRAMs 0.5 to 1.0 ns early | 7 sinks, SRAMs 0.55 to 0.70 ns early, skew 1.10 ns, insertion 2.95 to 4.05 ns | r15 |
 | Row overhead, sustained workload | at most 10% | 0.28% | bench workload |
 | Conflict-free band | 0 extra cycles | 0 | bench conflict_free |
 | Strobe to first state | at most 15 cycles | 12 | bench latency |
 | Lane count | 8 to 16, nearest 31,000 cells | 8 (27,363 cells, quick synthesis) | r01 |
-| Utilization | 52% | 51.2% | r06 |
-| Outline | rectangle 1.3:1 | core 2,423.5 x 1,859.8 um (1.303) | r06 |
+| Utilization | 52% | 51.3% placed | r15 |
+| Outline | rectangle 1.3:1 | core 2,423.52 x 1,859.76 um (1.303) | r15 |
+| Scan | 8 chains, lockup latch at the clock change | 8 chains of 682 or 683 flops, 1 lockup latch, shift simulation passes | r15 |
 | Port budgets | mf 5.65, bm 3.9, step 3.5, apb 10 ns | constraints pass the early sign-off; not yet timed at sign-off | CI |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | set in the flow; not yet routed | -- |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | detailed routing bounded to Metal5 | r16 |
+| Global route | no overflow | 2,198 overflow after 20 iterations | r16 |
 | Static IR drop | 3% per rail | not run | -- |
-| Coverage | 90% lines and branches | 97.7% lines, 95.6% branches | CI |
+| Coverage | 90% lines and branches | 97.8% lines, 95.9% branches | CI |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | CI |
 
 ## Test command
@@ -79,22 +82,41 @@ and the IHP SG13G2 kit under `$PDK_ROOT`. Only SIGNOFF PASS from
 
 ## Status
 
+**RTL freeze.** The RTL is frozen as it stood for run r06 (commit 0650597).
+A later RTL change needs a reason from a report, a review finding or a
+failing test. One change was tried after that and reverted (run r10, see
+runs/r08_first_full_pass.rst). From the measured area of run r15 (606,189
+um2 of cells at synthesis without ABC buffers, a growth of 1.40 to the
+routed design, and 1,501,024 um2 of SRAM), 52% utilization at 1.3:1 gives a
+core of 2,423.52 x 1,859.76 um on the site grid (4.507 mm2, aspect 1.303),
+and a die 10.08 um larger on each side. doc/physical.rst section 10 gives
+the derivation.
+
 Done: the specification (`doc/specification.rst`), interface
 (`doc/interface.rst`), review table, physical plan and integration notes,
 the cycle-exact reference model and its cases, the full RTL at 8 lanes,
 the top bench (12 runs, every word and its cycle compared with the model),
-the issue controller's unit bench, the constraints for both modes and the
-flow through detailed placement.
+the issue controller's unit bench, the constraints for both modes, and the
+flow through detailed routing: scan stitching by placement with a lockup
+latch, read registers placed by script, a clock tree with the SRAM branch
+and balanced clock gates, and global routing with Metal5 over the SRAMs.
+The scan shift and four-state reset simulations pass on the placed netlist
+and join CI with their broken-input tests.
 
-Open:
+Open (runs/r08_first_full_pass.rst has the figures):
 
-* The clock tree and global route ran once (run r07, on the r05 database).
-  Global route has no overflow but reads setup WNS -3.28 ns, because nets
-  detour round the SRAM columns, so detailed routing, GDS, views and the
-  full sign-off have not been run. Hold at the fast corner (-0.14 ns after
-  the tree) is not repaired.
-* Scan chains are placed as scan flops but not stitched, and the scan shift
-  simulation and the four-state reset simulation do not exist yet.
+* Global routing ends with 2,198 overflow (r16). The write data and other
+  nets between the two read channels can cross the SRAM bands only in the
+  60 um west column, the 20 um column gap and the east strip, and the
+  mouths of the displacement channel and read channel B are crowded.
+  Setup at global route is -2.932 ns and hold at the fast corner -1.222 ns,
+  the latter on the west-column write buffer, whose clock leaves are
+  driven from about 1,260 um away. Detailed routing was started with that
+  overflow to reach a first GDS and a full sign-off run.
+* Two trials gave the crossing more room at the cost of the east strip: a
+  west column of 100 um with an 80 um column gap (r16b) placed at -1.315
+  ns and its clock tree reached 8.5 ns of insertion, and a west column of
+  140 um (r16w) placed at -2.196 ns. Neither was taken further.
 * The late-change revision (`efg_eco`) has not been started.
 * The issue controller's unit bench drives the coordinate queue from the
   specification's timing, not from the displacement unit, so it never sees
