@@ -29,7 +29,7 @@ LOG           = $(BUILD)/logs
 REPORTS       = $(BUILD)/reports
 TIME          = /usr/bin/env time -f "%e s, %M kB" -o $(LOG)/$(1).time
 
-.PHONY: signoff signoff-run check-final xcheck-synth run-script synth floorplan pdn global_place place cts global_route route ci-flow ci-checks early check-floorplan test clean FORCE
+.PHONY: run-klayout signoff signoff-run check-final xcheck-synth run-script synth floorplan pdn global_place place cts global_route route ci-flow ci-checks early check-floorplan test clean FORCE
 
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_1_floorplan.odb
@@ -214,6 +214,9 @@ clean:
 
 FORCE:
 
-# Any OpenROAD script with the flow's settings, for reports by hand
+# Any OpenROAD or KLayout script with the flow's settings, by hand
 run-script:
 	$(OPENROAD) $(SCRIPT)
+
+run-klayout:
+	klayout -zz -r $(SCRIPT)

@@ -144,30 +144,33 @@ for {set i 0} {$i < $others} {incr i} {
 proc first_stage {inst} {
   return [string match *first_stage_reg* [$inst getName]]
 }
+
+# Swap the flop at index with the nearest one that is no first stage,
+# searching in direction step.
+proc settle {chain index step} {
+  if {![first_stage [lindex $chain $index]]} {
+    return $chain
+  }
+  for {set other [expr {$index + $step}]} {$other >= 0 && $other < [llength $chain]} {incr other $step} {
+    if {![first_stage [lindex $chain $other]]} {
+      set flop [lindex $chain $index]
+      lset chain $index [lindex $chain $other]
+      lset chain $other $flop
+      return $chain
+    }
+  }
+  error "scan_chains.tcl: no flop to swap with [[lindex $chain $index] getName]"
+}
+
 # Nor does one feed the lockup latch at the end of chain 0's APB flops.
-set apb_last [expr {[llength $apb] - 1}]
-set chain [lindex $chains 0]
-for {set tries 0} {$tries < 8 && $apb_last > 0 && [first_stage [lindex $chain $apb_last]]} {incr tries} {
-  set chain [lreplace $chain [expr {$apb_last - 1}] $apb_last [lindex $chain $apb_last] \
-    [lindex $chain [expr {$apb_last - 1}]]]
+if {[llength $apb]} {
+  lset chains 0 [settle [lindex $chains 0] [expr {[llength $apb] - 1}] -1]
 }
-if {$apb_last >= 0 && [first_stage [lindex $chain $apb_last]]} {
-  error "scan_chains.tcl: the lockup latch would follow a synchronizer's first stage"
-}
-lset chains 0 $chain
 
 set checked {}
 foreach chain $chains {
-  set last [expr {[llength $chain] - 1}]
-  for {set tries 0} {$tries < 8 && [first_stage [lindex $chain $last]]} {incr tries} {
-    set chain [lreplace $chain [expr {$last - 1}] $last [lindex $chain $last] [lindex $chain [expr {$last - 1}]]]
-  }
-  for {set tries 0} {$tries < 8 && [first_stage [lindex $chain 0]]} {incr tries} {
-    set chain [lreplace $chain 0 1 [lindex $chain 1] [lindex $chain 0]]
-  }
-  if {[first_stage [lindex $chain 0]] || [first_stage [lindex $chain end]]} {
-    error "scan_chains.tcl: a chain still starts or ends on a synchronizer's first stage"
-  }
+  set chain [settle $chain [expr {[llength $chain] - 1}] -1]
+  set chain [settle $chain 0 1]
   lappend checked $chain
 }
 set chains $checked
