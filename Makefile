@@ -41,7 +41,8 @@ global_route: $(BUILD)/5_1_grt.odb
 route:        $(BUILD)/5_2_route.odb
 final:        $(BUILD)/6_final.odb
 gds:          $(BUILD)/6_final.gds
-views:        $(BUILD)/views/efg_slow.lib $(BUILD)/views/efg_typ.lib $(BUILD)/views/efg_fast.lib
+views:        $(BUILD)/views/efg_slow.lib $(BUILD)/views/efg_typ.lib $(BUILD)/views/efg_fast.lib \
+              $(BUILD)/views/efg.lef $(BUILD)/views/efg.sdc
 
 # ----------------------------------------------------------------------------
 # Content hashes
@@ -142,6 +143,9 @@ $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/hash/gds
 	$(call TIME,gds) klayout -zz -r $(SCRIPTS)/gds.py > $(LOG)/gds.log 2>&1 \
 	  || (tail -20 $(LOG)/gds.log; exit 1)
+
+# The typical session also writes the abstract and the integration SDC.
+$(BUILD)/views/efg.lef $(BUILD)/views/efg.sdc: $(BUILD)/views/efg_typ.lib ;
 
 # One session a corner, so that no view takes another corner's delays
 $(BUILD)/views/efg_%.lib: $(BUILD)/6_final.odb $(BUILD)/hash/views

@@ -27,8 +27,11 @@ set_timing_derate -late  1.05 -cell_delay -net_delay
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Functional mode keeps test_mode low, so the reset synchronizers stay in use.
+# Functional mode keeps test_mode low, so the reset synchronizers stay in use,
+# and scan_en low, so no scan path exists. The flow lifts the scan_en case
+# so that its repair also sees the shift paths (flow/scripts/load.tcl).
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -67,8 +70,7 @@ set_input_delay {*}$core_outside -min 0.0 $step_inputs
 # ----------------------------------------------------------------------------
 # Scan ports (south)
 # ----------------------------------------------------------------------------
-# Scan enable and chain ports are left free here, so that timing repair sees
-# the shift paths as well as the functional ones.
+# Chain ports carry no functional path, since scan_en is held low.
 set scan_inputs  [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay  {*}$core_outside -max 3.5 $scan_inputs

@@ -13,12 +13,13 @@ read_liberty -corner fast $::env(SRAM_LIB_FAST)
 # ----------------------------------------------------------------------------
 # Proc: read a checkpoint and its constraints
 # ----------------------------------------------------------------------------
-# The flow leaves scan_en free so that the shift paths into SCD get hold
-# repair. Setup from scan_en and the chain ports is left out of the repair,
-# because sign-off holds scan_en constant in every mode (0 in func, so no
-# chain path exists, and 1 in shift, where they are timed at 40 ns).
+# The func constraints hold scan_en at 0. The flow lifts that case, so that
+# the shift paths into SCD get hold repair, and leaves setup from scan_en
+# and the chain ports out of repair, because no signed-off mode times them
+# at the core period (func holds scan_en at 0, shift times them at 40 ns).
 proc read_constraints {} {
   read_sdc $::env(SDC_FUNC)
+  unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
   set_false_path -setup -to [get_ports {scan_out[*]}]
 }
