@@ -180,3 +180,61 @@ global-routed r16 database, while detailed routing ran. It found:
 * 101 registers of ``u_displacement.record_word[1]`` whose next states
   differ from the RTL in the rtl check, while equiv (final netlist against
   the synthesized one) passes. This is not diagnosed.
+
+9. First full sign-off (r16)
+============================
+
+Detailed routing ran eight iterations (after the initial one) in 78
+minutes on eight threads and stopped with 1,801 violations; 84 nets
+still break an antenna rule. final.tcl, gds.py and views.tcl then wrote
+the final database, the GDS and the views. ``signoff run
+signoff/efg.toml`` in full (build/signoff/efg) gave these results, with
+every miss listed in signoff/pending:
+
+============  ======  =====================================================
+Check         Result  Figure
+============  ======  =====================================================
+design        pass    14 of 14
+bench         pass    16 of 16, both benches
+coverage      pass    97.8% lines, 95.9% branches
+mutants       pass    2 of 2
+gatesim       pass    24 of 24 (synthesized and final netlists)
+size          pass    2 of 2
+equiv         pass    6 of 6
+rtl           fail    101 registers of u_displacement.record_word[1]
+structure     pass    7 of 7
+crossings     fail    reset synchronizer first stage ahead of the latch
+placement     pass    3 of 3
+macros        pass    7 of 7
+grid          pass    7 of 7
+routing       fail    1,801 router violations, 346 shorts in the trace
+antenna       fail    84 nets
+power         pass    4 of 4
+ir            pass    2 of 2 (100 feed points a rail)
+lvs           fail    36 shorts
+slack         fail    setup -8.38 ns (scan_en free), hold -0.98 ns
+clocks        fail    port-register skew 1.51 ns, clock slew 674 ps
+electrical    fail    549 slew, 196 capacitance and 10 fanout misses
+============  ======  =====================================================
+
+The setup figure of the full run is the scan enable into the clock gates'
+SCE pins, which the func constraints then timed at the core period. They
+now hold ``scan_en`` at 0, and a run of slack, clocks and electrical alone
+on the same database (build/signoff/efg-timing) gives setup -4.019 ns at
+slow on ``read_data[116]_reg`` to ``lane_pixels[164]_reg`` (169 of 11,743
+endpoints, TNS -260.1 ns). The project's own checks on the final database:
+the scan shift simulation passes on all eight chains, the four-state reset
+simulation passes, and the floorplan check passes every group but the
+chains (the first stage ahead of the latch). The own extraction in
+route.tcl, read in a two-corner session, reported +0.840 ns and an
+insertion delay of 1.48 to 2.25 ns, far from sign-off's and from the
+one-corner view sessions (-7.41 ns at slow before the scan_en change), so
+its figures are not used.
+
+The causes, in order of weight, are the crossing between the read
+channels (global-route overflow, Metal4 shorts on the SRAM pins, detours
+that break slew, capacitance and setup), the west-column clock leaves
+(skew, clock slew, hold), and the missing timing repair after global
+route. The next pass needs a floorplan with a wider north-south corridor
+for the write data that keeps the east strip's width, repair at global
+route, and a detailed route from a clean global route.

@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ============
-Run table
+Run table  
 ============
 
 Every run below was made from a committed state of this repository with
@@ -14,29 +14,31 @@ parasitics. Hold is not repaired before the clock tree, so the hold column
 of the placed runs only shows the raw figure. From r08 setup and hold are the worst of the slow and fast corners,
 and the overflow column of r11 to r15 gives a global route without
 congestion iterations. Runs r08 to r16 are recorded in
-r08_first_full_pass.rst.
+r08_first_full_pass.rst. The r16 row gives sign-off's figures on the
+routed database (setup at slow with scan_en held, hold at slow, the
+router's own violation count) and the final instance count without fill.
 
-===  ==========================================  =========  =======  =========  ========  ========  ===  ============  ======
-Run  Change                                      Stage      WNS ns   TNS ns     Hold ns   Overflow  DRC  Cell area     Cells
-===  ==========================================  =========  =======  =========  ========  ========  ===  ============  ======
-r01  Lane count from quick synthesis             synthesis  --       --         --        --        --   --            27,363
-r02  12 lanes, placement not timing-driven       placed     -12.718  -7,215.6   -0.455    --        --   989,766 um2   71,024
-r03  8 lanes, placement not timing-driven        placed     -12.361  -7,800.4   -0.250    --        --   735,688 um2   52,058
-r04  Timing-driven global placement              placed     -1.726   -73.1      -0.403    --        --   775,671 um2   55,703
-r05  repair_timing after detailed placement      placed     -0.314   -1.27      -0.401    --        --   776,781 um2   55,767
-r06  RTL: registered writer head, one-hot        placed     -0.032   -0.032     -0.435    --        --   804,917 um2   54,974
+===  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
+Run  Change                                      Stage      WNS ns   TNS ns     Hold ns   Overflow  DRC    Cell area     Cells
+===  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
+r01  Lane count from quick synthesis             synthesis  --       --         --        --        --     --            27,363
+r02  12 lanes, placement not timing-driven       placed     -12.718  -7,215.6   -0.455    --        --     989,766 um2   71,024
+r03  8 lanes, placement not timing-driven        placed     -12.361  -7,800.4   -0.250    --        --     735,688 um2   52,058
+r04  Timing-driven global placement              placed     -1.726   -73.1      -0.403    --        --     775,671 um2   55,703
+r05  repair_timing after detailed placement      placed     -0.314   -1.27      -0.401    --        --     776,781 um2   55,767
+r06  RTL: registered writer head, one-hot        placed     -0.032   -0.032     -0.435    --        --     804,917 um2   54,974
      selects, displacement queue selects
-r07  Clock tree and global route on r05          grt        -3.278   -513.3     -0.267    0         --   --            --
-r08  Channel interiors blocked, pin rows 26 um   cts        -0.780   -114.8     +0.025    --        --   823,966 um2   55,867
-r09  SRAM clocks off the tree builder (on r08)   cts        -0.569   -78.6      +0.035    --        --   --            --
-r10  Lane as four weighted corners (reverted)    placed     -0.924   -2.50      -0.506    --        --   884,251 um2   62,947
-r11  Clock gates balanced, leaves split          cts        -0.146   -0.344     +0.035    35,678    --   818,614 um2   55,695
-r12  Pin rows 11 um, channel mouths 150 um       floorplan  --       --         --        --        --   --            --
-r13  Pin rows 19 um, longer legalizer reach      cts        -0.886   -1.822     +0.016    47,649    --   815,734 um2   55,638
-r14  Scan chains ordered by stripe               cts        -2.091   -7.230     +0.037    --        --   809,447 um2   55,313
-r15  Design repair after the tree                cts        -0.201   -0.229     +0.019    22,631    --   809,447 um2   55,313
-r16  Metal5 over the SRAMs open to global route  grt        see r08 record                                       
-===  ==========================================  =========  =======  =========  ========  ========  ===  ============  ======
+r07  Clock tree and global route on r05          grt        -3.278   -513.3     -0.267    0         --     --            --
+r08  Channel interiors blocked, pin rows 26 um   cts        -0.780   -114.8     +0.025    --        --     823,966 um2   55,867
+r09  SRAM clocks off the tree builder (on r08)   cts        -0.569   -78.6      +0.035    --        --     --            --
+r10  Lane as four weighted corners (reverted)    placed     -0.924   -2.50      -0.506    --        --     884,251 um2   62,947
+r11  Clock gates balanced, leaves split          cts        -0.146   -0.344     +0.035    35,678    --     818,614 um2   55,695
+r12  Pin rows 11 um, channel mouths 150 um       floorplan  --       --         --        --        --     --            --
+r13  Pin rows 19 um, longer legalizer reach      cts        -0.886   -1.822     +0.016    47,649    --     815,734 um2   55,638
+r14  Scan chains ordered by stripe               cts        -2.091   -7.230     +0.037    --        --     809,447 um2   55,313
+r15  Design repair after the tree                cts        -0.201   -0.229     +0.019    22,631    --     809,447 um2   55,313
+r16  Metal5 over the SRAMs open to global route  signoff    -4.019   -260.1     -0.976    2,198     1,801  --            58,394
+===  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
 
 The cell count of r01 is the 8-lane count of a generic Yosys synthesis
 (section r01). The cell counts of r02 to r05 are placed standard cells,

@@ -14,37 +14,39 @@ leave through a 16-entry FIFO to the mirror formatter. The block is one
 flat level in IHP SG13G2 at 115 MHz, built with the project's own Yosys
 and OpenROAD Tcl flow.
 
-![Placement of run r15](runs/place.png)
+![Routed layout of run r16](runs/layout.png)
 
-The picture shows run r15 after detailed placement: the ten SRAMs in two
-columns of five bands on the west, the read registers in rows along their
-pin edges, the blocked channel interiors, and the logic in the east strip,
-the channel mouths and the west column.
+The picture shows the routed GDS of run r16 (Metal2 to Metal5 and
+TopMetal1): the ten SRAMs in two columns of five bands on the west, the
+read channels between them, and the logic in the east strip. Metal5 runs
+east-west over the SRAMs.
 
 ## Targets and results
 
-The block is **not signed off**. The RTL is frozen (section Status). The
-following table gives each target of the specification against the latest
-measured figure and the run that gave it.
+The block is **not signed off**. The first full `signoff run` (run r16,
+build/signoff/efg) ends in SIGNOFF FAIL, and every miss stands in
+signoff/pending with its figure and cause. The RTL is frozen (section
+Status). The following table gives each target of the specification
+against the latest measured figure and the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.695 ns at slow, 1.08 V, 125 C, 5% OCV | WNS -0.201 ns after the clock tree (estimated parasitics); -2.932 ns at global route | r15, r16 |
-| Hold | 50 ps uncertainty, slow and fast | +0.019 ns after the tree; -1.222 ns at global route (fast) | r15, r16 |
-| Clock tree | leaves of at most 7 sinks, SRAMs 0.5 to 1.0 ns early | 7 sinks, SRAMs 0.55 to 0.70 ns early, skew 1.10 ns, insertion 2.95 to 4.05 ns | r15 |
+| Core clock, setup | 8.695 ns at slow, 1.08 V, 125 C, 5% OCV | WNS -4.02 ns at slow, 169 of 11,743 endpoints, TNS -260 ns (sign-off, extracted) | r16 |
+| Hold | 50 ps uncertainty, slow and fast | -0.98 ns slow, -0.84 ns fast, on the west-column write buffer | r16 |
+| Clock tree | leaves of at most 7 sinks, SRAMs 0.5 to 1.0 ns early | 7 sinks, SRAMs 0.55 to 0.70 ns early after the tree (r15); port-register skew 1.51 ns at slow against sign-off's 0.5 | r15, r16 |
 | Row overhead, sustained workload | at most 10% | 0.28% | bench workload |
 | Conflict-free band | 0 extra cycles | 0 | bench conflict_free |
 | Strobe to first state | at most 15 cycles | 12 | bench latency |
 | Lane count | 8 to 16, nearest 31,000 cells | 8 (27,363 cells, quick synthesis) | r01 |
-| Utilization | 52% | 51.3% placed | r15 |
-| Outline | rectangle 1.3:1 | core 2,423.52 x 1,859.76 um (1.303) | r15 |
-| Scan | 8 chains, lockup latch at the clock change | 8 chains of 682 or 683 flops, 1 lockup latch, shift simulation passes | r15 |
-| Port budgets | mf 5.65, bm 3.9, step 3.5, apb 10 ns | constraints pass the early sign-off; not yet timed at sign-off | CI |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | detailed routing bounded to Metal5 | r16 |
-| Global route | no overflow | 2,198 overflow after 20 iterations | r16 |
-| Static IR drop | 3% per rail | not run | -- |
+| Utilization | 52% | 52.9% routed | r16 |
+| Outline | rectangle 1.3:1 | core 2,423.52 x 1,859.76 um (1.303) | r16 |
+| Scan | 8 chains, lockup latch at the clock change | 8 chains of 682 or 683 flops; shift simulation passes on the final netlist; chain 0 has a synchronizer first stage ahead of the latch (fixed in the script after r16) | r16 |
+| Four-state reset | no control output unknown | passes on the synthesized, placed and final netlists | r16 |
+| Port budgets | mf 5.65, bm 3.9, step 3.5, apb 10 ns | set in the constraints; the port paths are among the setup misses of r16 | r16 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals end at Metal5; the router left 1,801 violations and LVS 36 shorts | r16 |
+| Static IR drop | 3% per rail | passes (sign-off, 100 feed points a rail) | r16 |
 | Coverage | 90% lines and branches | 97.8% lines, 95.9% branches | CI |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | CI |
+| Mutants | 26 of 30, 14 of 20 control | pass | r16 |
 
 ## Test command
 
@@ -76,7 +78,7 @@ alone), `bash tb/run_issue_bench.sh` (issue controller bench alone) and
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off,
-and Yosys (with `read_slang`), OpenROAD, KLayout, Verilator 5, Python 3
+and Yosys (with `read_slang`), OpenROAD, KLayout, Verilator 5, Icarus Verilog, Python 3
 and the IHP SG13G2 kit under `$PDK_ROOT`. Only SIGNOFF PASS from
 `signoff run signoff/efg.toml` counts as signed off.
 
@@ -103,8 +105,12 @@ and balanced clock gates, and global routing with Metal5 over the SRAMs.
 The scan shift and four-state reset simulations pass on the placed netlist
 and join CI with their broken-input tests.
 
-Open (runs/r08_first_full_pass.rst has the figures):
+Open (runs/r08_first_full_pass.rst and signoff/pending have the figures):
 
+* The first full sign-off run of r16 fails on slack, clocks, electrical
+  rules, routing, antennas, crossings, LVS and the rtl check (see
+  signoff/pending); design, bench, coverage, mutants, gatesim, equiv,
+  structure, placement, macros, grid, power and IR drop pass.
 * Global routing ends with 2,198 overflow (r16). The write data and other
   nets between the two read channels can cross the SRAM bands only in the
   60 um west column, the 20 um column gap and the east strip, and the
@@ -112,7 +118,8 @@ Open (runs/r08_first_full_pass.rst has the figures):
   Setup at global route is -2.932 ns and hold at the fast corner -1.222 ns,
   the latter on the west-column write buffer, whose clock leaves are
   driven from about 1,260 um away. Detailed routing was started with that
-  overflow to reach a first GDS and a full sign-off run.
+  overflow, and stopped after eight iterations, to reach a first GDS and
+  a full sign-off run. No timing repair ran after global route.
 * Two trials gave the crossing more room at the cost of the east strip: a
   west column of 100 um with an 80 um column gap (r16b) placed at -1.315
   ns and its clock tree reached 8.5 ns of insertion, and a west column of
