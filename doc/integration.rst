@@ -130,23 +130,35 @@ timed again at the top.
 6. Hand-off views
 =================
 
-The views delivered for each revision are given in the following table. The
-Makefile builds all of them from the block's own checkout.
+The views delivered for each revision are given in the following table.
+``make gds views final`` builds all of them from the block's own checkout,
+into build/efg/ and build/efg/views/.
 
-========  ==========================  =======================================
-View      Contents                    Per
-========  ==========================  =======================================
-GDS       full layout, SRAMs merged   revision
-LEF       abstract with pins,         revision
-          obstructions and straps
-Liberty   timing model of the block   corner, slow (1.08 V, 125 C) and fast
-                                      (1.32 V, cells at -40 C and SRAMs at
-                                      -55 C, as the kit provides them)
-Netlist   gate-level Verilog          revision
-SPEF      parasitics of the routed    revision
-          block
-SDC       constraints                 mode, ``func`` and ``shift``
-========  ==========================  =======================================
+========================  ==========================  =================================
+View                      Contents                    Per
+========================  ==========================  =================================
+6_final.gds               full layout, SRAMs merged   revision
+efg.lef                   abstract with pins,         revision
+                          obstructions and straps
+efg_CORNER.lib            timing model of the block   corner: slow (1.08 V, 125 C),
+                                                      typ (1.2 V, 25 C) and fast
+                                                      (1.32 V, cells at -40 C and
+                                                      SRAMs at -55 C, as the kit
+                                                      provides them)
+6_final.v, 6_final_pg.v   gate-level Verilog, the     revision
+                          second with supplies
+efg_CORNER.spef           parasitics of the routed    corner
+                          block
+efg.sdc                   constraints of ``func``     revision
+constraints/              constraints of ``func``     mode
+                          and ``shift`` as written
+========================  ==========================  =================================
+
+Each Liberty model comes from a session that reads only its corner, so that
+no corner's model carries another's delays. The extraction rules hold one
+model, so the three SPEF files have the same wire parasitics. The views of
+the first full pass (run r16) exist, but that database is not signed off
+(see the README).
 
 7. Revisions
 ============
