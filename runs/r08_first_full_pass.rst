@@ -24,7 +24,7 @@ r09   Pin rows 45.4 um, SRAM clocks off the tree    -0.382         -0.569       
 r10   Lane arithmetic as four weights (reverted)    -0.924         --             --          5,082 more cells
 r11   Gates balanced, leaves split, scan_en free    -0.021         -0.146         1.130 ns    overflow 35,678
 r12   Pin rows 11.3 um, mouths 150 um               --             --             --          legalizer failed
-r13   Pin rows 18.9 um, legalizer reach 1,500 sites -0.201         -0.886         1.236 ns    overflow 47,649
+r13   Pin rows 18.9 um, legalizer reach 1,500       -0.201         -0.886         1.236 ns    overflow 47,649
 r14   Scan chain order fixed                        -0.161         -2.091         1.097 ns    gate enable 7.7 ns
 r15   repair_design after the tree                  -0.161         -0.201         1.097 ns    overflow 22,631
 r16   Metal5 over the SRAMs open to global route    -0.161         -0.201         1.097 ns    see section 6
@@ -189,7 +189,10 @@ minutes on eight threads and stopped with 1,801 violations; 84 nets
 still break an antenna rule. final.tcl, gds.py and views.tcl then wrote
 the final database, the GDS and the views. ``signoff run
 signoff/efg.toml`` in full (build/signoff/efg) gave these results, with
-every miss listed in signoff/pending:
+every miss listed in signoff/pending. The run took 38 minutes on
+eight threads, 2,282 s of it in DRC, and ended in SIGNOFF FAIL. Power is
+53.1 mW at typical on the workload run, and the signal wire length
+5.73 m.
 
 ============  ======  =====================================================
 Check         Result  Figure
@@ -210,9 +213,13 @@ grid          pass    7 of 7
 routing       fail    1,801 router violations, 346 shorts in the trace
 antenna       fail    84 nets
 power         pass    4 of 4
-ir            pass    2 of 2 (100 feed points a rail)
 lvs           fail    36 shorts
+drc           fail    190 markers (85 M4.b, 55 M2.b, 28 M4.e, 8 V4.b,
+                      7 M3.b, 7 M5.b)
+ir            pass    2 of 2 (100 feed points a rail)
 slack         fail    setup -8.38 ns (scan_en free), hold -0.98 ns
+                      (func), -1.57 ns (shift)
+record        error   runs/signoff.csv has no row (no recorded run)
 clocks        fail    port-register skew 1.51 ns, clock slew 674 ps
 electrical    fail    549 slew, 196 capacitance and 10 fanout misses
 ============  ======  =====================================================

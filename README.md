@@ -44,7 +44,9 @@ against the latest measured figure and the run that gave it.
 | Four-state reset | no control output unknown | passes on the synthesized, placed and final netlists | r16 |
 | Port budgets | mf 5.65, bm 3.9, step 3.5, apb 10 ns | set in the constraints; the port paths are among the setup misses of r16 | r16 |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals end at Metal5; the router left 1,801 violations and LVS 36 shorts | r16 |
+| DRC and LVS | clean, no waiver | 190 DRC markers and 36 LVS shorts, all from the routing | r16 |
 | Static IR drop | 3% per rail | passes (sign-off, 100 feed points a rail) | r16 |
+| Power | (no limit) | 53.1 mW at typical on the workload run | r16 |
 | Coverage | 90% lines and branches | 97.8% lines, 95.9% branches | CI |
 | Mutants | 26 of 30, 14 of 20 control | pass | r16 |
 
@@ -107,10 +109,13 @@ and join CI with their broken-input tests.
 
 Open (runs/r08_first_full_pass.rst and signoff/pending have the figures):
 
-* The first full sign-off run of r16 fails on slack, clocks, electrical
-  rules, routing, antennas, crossings, LVS and the rtl check (see
-  signoff/pending); design, bench, coverage, mutants, gatesim, equiv,
-  structure, placement, macros, grid, power and IR drop pass.
+* The first full sign-off run of r16 (38 minutes) fails on slack, clocks,
+  electrical rules, routing, antennas, crossings, DRC, LVS and the rtl
+  check, and has no recorded figures in runs/signoff.csv (see
+  signoff/pending); design, bench, coverage, mutants, gatesim, size,
+  equiv, structure, placement, macros, grid, power, IR drop and goals
+  pass. Hold in shift mode misses by 1.57 ns at slow on apb_presetn into
+  a synchronizer of the APB handshake.
 * Global routing ends with 2,198 overflow (r16). The write data and other
   nets between the two read channels can cross the SRAM bands only in the
   60 um west column, the 20 um column gap and the east strip, and the
