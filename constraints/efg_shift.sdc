@@ -32,6 +32,9 @@ set_timing_derate -late  1.05 -cell_delay -net_delay
 set_case_analysis 1 [get_ports test_mode]
 # Scan enable is held high for the whole shift.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds both resets inactive while it shifts, so no reset edge
+# reaches a flop in this mode and the reset inputs take no timing here.
+set_case_analysis 1 [get_ports {core_rst_n apb_presetn}]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

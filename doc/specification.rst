@@ -392,7 +392,9 @@ in each domain, the other domain's level synchronizer and a crossing
 transfer in progress, which is at most four cycles of either clock.
 
 In ``test_mode`` the reset synchronizers are bypassed, so that the reset
-ports control every flip-flop.
+ports control every flip-flop. The tester holds ``core_rst_n`` and
+``apb_presetn`` high for the whole of a scan shift, so the shift mode's
+constraints hold both at 1 and the reset ports are not timed in shift.
 
 6. Interfaces
 =============

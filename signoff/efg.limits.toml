@@ -86,3 +86,10 @@ max = 0
 [[goal]]
 figure = "bench_first_state_cycles"
 max = 15
+
+# Outline at RTL freeze: core 2,423.52 x 1,859.76 um (52% utilization,
+# 1.3:1) with a 10.08 um margin, so the die is 2,443.68 x 1,879.92 um
+[[goal]]
+figure = "die_area_um2"
+min = 4550000
+max = 4594000
