@@ -15,13 +15,13 @@ endif
 
 export DESIGN BUILD KIT CELL_LIB_SLOW CELL_LIB_FAST SRAM SRAM_LIB_SLOW SRAM_LIB_FAST
 export TECH_LEF CELL_LEF SRAM_LEF THREADS CORE_PERIOD_PS FLOP_DONT_USE CELL_DONT_USE
-export KEEP_MODULES UTILIZATION ASPECT AREA_GROWTH CORE_MARGIN MACRO_WEST MACRO_GAP_X
+export KEEP_MODULES UTILIZATION CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_WEST MACRO_EAST PORT_AREA BM_CHANNEL MF_CHANNEL SPINE_REGIONS
 export MACRO_GAP_BACK MACRO_HALO MOUTH_DEPTH PIN_ROW_DEPTH PIN_CLEARANCE SIGNAL_LAYERS PLACE_DENSITY
 export TIMING_DRIVEN FLOW_DIR SDC_FUNC SDC_SHIFT RTL_FILES
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_SINKS CTS_LEAF_DIAMETER
 export GATE_BALANCE_BUFFER GATE_BALANCE_TOLERANCE CTS_OPTIONS CTS_BUFFER_DISTANCE SRAM_CLOCK_LEAD_MIN SRAM_CLOCK_LEAD_MAX SRAM_BRANCH_DELAY
-export SRAM_BRANCH_BUFFER SRAM_BRANCH_SLOWER HOLD_MARGIN ROUTE_ADJUSTMENT GRT_LAYERS GRT_ITERATIONS
-export DPL_DISPLACEMENT SCAN_STRIPE ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ITERATIONS DRT_ITERATIONS FILL_CELLS ROUTE_THREADS RCX_RULES
+export SRAM_BRANCH_BUFFER SRAM_BRANCH_SLOWER HOLD_MARGIN SETUP_MARGIN GRT_HOLD_MARGIN ROUTE_ADJUSTMENT GRT_LAYERS GRT_ITERATIONS
+export DPL_DISPLACEMENT SCAN_STRIPE ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ITERATIONS FILL_CELLS ROUTE_THREADS RCX_RULES
 export TMPDIR := /tmp
 
 OPENROAD     := openroad -no_init -exit
@@ -29,7 +29,7 @@ LOG           = $(BUILD)/logs
 REPORTS       = $(BUILD)/reports
 TIME          = /usr/bin/env time -f "%e s, %M kB" -o $(LOG)/$(1).time
 
-.PHONY: run-klayout signoff signoff-run check-final xcheck-synth run-script synth floorplan pdn global_place place cts global_route route ci-flow ci-checks early check-floorplan test clean FORCE
+.PHONY: unit-area run-klayout signoff signoff-run check-final xcheck-synth run-script synth floorplan pdn global_place place cts global_route route ci-flow ci-checks early check-floorplan test clean FORCE
 
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_1_floorplan.odb
@@ -151,6 +151,11 @@ $(BUILD)/views/efg.lef $(BUILD)/views/efg.sdc: $(BUILD)/views/efg_typ.lib ;
 $(BUILD)/views/efg_%.lib: $(BUILD)/6_final.odb $(BUILD)/hash/views
 	$(call TIME,views_$*) env CORNER=$* $(OPENROAD) $(SCRIPTS)/views.tcl > $(LOG)/views_$*.log 2>&1 \
 	  || (tail -20 $(LOG)/views_$*.log; exit 1)
+
+# Area of each unit with its module kept, for the spine regions
+unit-area: $(BUILD)/1_synth.v
+	yosys -c $(SCRIPTS)/unit_area.tcl > $(LOG)/unit_area.log 2>&1 || (tail -20 $(LOG)/unit_area.log; exit 1)
+	@grep -A3 "^=== " $(REPORTS)/unit_area.txt | grep -E "^===|Chip area" || true
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -140,10 +140,107 @@ foreach inst [$block getInsts] {
     incr fillers
   }
 }
-if {$hard < 4 && $fillers == 0} {
-  lappend problems "$hard hard blockages, not one in the back-to-back gap and one in each of the three channels"
+if {$hard < 8 && $fillers == 0} {
+  lappend problems "$hard hard blockages, not two in the back-to-back gap and two in each of the three channels"
 }
 result "keep-outs" $problems
+
+# ----------------------------------------------------------------------------
+# Spine regions
+# ----------------------------------------------------------------------------
+# Each region spans the spine and the channel mouths beside it, between the
+# heights that the settings give. Its density is the standard-cell area
+# inside it over its free row area, blockages taken out. The share of each
+# unit's registers inside its region is reported.
+set core_left  [um [$core xMin]]
+set core_right [um [$core xMax]]
+set west_right [expr {$core_left + $::env(MACRO_WEST) + 784.48}]
+set east_left  [expr {$core_right - $::env(MACRO_EAST) - 784.48}]
+set box_left   [expr {$west_right + $::env(MACRO_HALO) - $::env(MOUTH_DEPTH)}]
+set box_right  [expr {$east_left - $::env(MACRO_HALO) + $::env(MOUTH_DEPTH)}]
+
+proc overlap {a_low a_high b_low b_high} {
+  return [expr {max(0.0, min($a_high, $b_high) - max($a_low, $b_low))}]
+}
+
+set blocked {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend blocked [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+set problems {}
+foreach {name bottom top limit units} $::env(SPINE_REGIONS) {
+  set units [split $units ,]
+  set free 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_bottom [um [$box yMin]]
+    set row_top    [um [$box yMax]]
+    if {[overlap $row_bottom $row_top $bottom $top] < 0.5 * ($row_top - $row_bottom)} continue
+    set left  [expr {max([um [$box xMin]], $box_left)}]
+    set right [expr {min([um [$box xMax]], $box_right)}]
+    if {$right <= $left} continue
+    set width [expr {$right - $left}]
+    foreach keep $blocked {
+      lassign $keep x1 y1 x2 y2
+      if {[overlap $row_bottom $row_top $y1 $y2] > 0} {
+        set width [expr {$width - [overlap $left $right $x1 $x2]}]
+      }
+    }
+    set free [expr {$free + max(0.0, $width) * ($row_top - $row_bottom)}]
+  }
+  set used 0.0
+  set inside 0
+  set registers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+    set here [expr {$x >= $box_left && $x < $box_right && $y >= $bottom && $y < $top}]
+    if {$here} {
+      set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    if {[string match sg13g2_sdf* [$master getName]]} {
+      foreach unit $units {
+        if {[string match "$unit\[.\[\]*" [$inst getName]]} {
+          incr registers
+          incr inside $here
+          break
+        }
+      }
+    }
+  }
+  set density [expr {$free > 0 ? $used / $free : 1.0}]
+  puts [format "region %-13s %7.1f to %7.1f um  density %5.1f%% (limit %.0f%%)  %d of %d registers inside" \
+    $name $bottom $top [expr {100.0 * $density}] [expr {100.0 * $limit}] $inside $registers]
+  if {$density > $limit} {
+    lappend problems [format "region %s is at %.1f%%, over %.0f%%" $name [expr {100.0 * $density}] [expr {100.0 * $limit}]]
+  }
+}
+# The bitmap port registers have an open area at the west end of their
+# channel: no blockage may cover the middle of it.
+lassign $::env(PORT_AREA) port_width port_height
+set port_x [expr {$core_left + $port_width / 2.0}]
+set bm_y {}
+foreach bterm [$block getBTerms] {
+  if {[string match bm_* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend bm_y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+  }
+}
+if {[llength $bm_y]} {
+  set port_y [expr {([tcl::mathfunc::min {*}$bm_y] + [tcl::mathfunc::max {*}$bm_y]) / 2.0}]
+  foreach keep $blocked {
+    lassign $keep x1 y1 x2 y2
+    if {$port_x > $x1 && $port_x < $x2 && $port_y > $y1 && $port_y < $y2} {
+      lappend problems "the bitmap port area in front of the bm_ pins is blocked"
+    }
+  }
+}
+result "spine regions" $problems
 
 # ----------------------------------------------------------------------------
 # Pin sides

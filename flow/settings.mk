@@ -31,14 +31,14 @@ KEEP_MODULES   := efg_issue_stop
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# Outline declared at RTL freeze (run r15): 52% utilization at 1.3:1
 UTILIZATION    := 0.52
-ASPECT         := 1.3
-# Scan flops, ties, placement repair, the clock tree and hold cells add this
-# much to the synthesized area (1.36 measured through detailed placement).
-AREA_GROWTH    := 1.40
+CORE_WIDTH     := 2423.52
+CORE_HEIGHT    := 1859.76
 CORE_MARGIN    := 10.08
-MACRO_WEST     := 60
-MACRO_GAP_X    := 20
+# Macro columns along the west and east edges, the spine between them
+MACRO_WEST     := 20
+MACRO_EAST     := 20
 MACRO_GAP_BACK := 15
 MACRO_HALO     := 10
 # Open east end of each channel (um), where the lane select spreads, and
@@ -49,6 +49,19 @@ MACRO_HALO     := 10
 MOUTH_DEPTH    := 150
 PIN_ROW_DEPTH  := 18.9
 PIN_CLEARANCE  := 40
+# Open area for the bitmap port registers (width, height in um) at the west
+# end of the read channel that the bm_ pins face; mf_ pins face the east end
+PORT_AREA      := 60 70
+# Spine regions north to south: name, bottom and top (um, die), density
+# limit and units, sized from each unit's synthesized area (physical design,
+# section 11)
+SPINE_REGIONS  := apb          1780 1870 0.60 u_apb,u_control,u_tile_store \
+                  displacement 1290 1780 0.60 u_displacement \
+                  issue        1041 1290 0.55 u_issue \
+                  lanes         348 1041 0.60 u_lane_select,u_lane \
+                  output         10  348 0.60 u_bitmap_writer,u_packer,u_out_fifo
+BM_CHANNEL     := b
+MF_CHANNEL     := b
 SIGNAL_LAYERS  := Metal2-Metal5
 
 # ----------------------------------------------------------------------------
@@ -87,6 +100,10 @@ GATE_BALANCE_TOLERANCE := 0.08
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+# Repair on global-route parasitics. Hold keeps more margin than the tree
+# stage, since sign-off times one corner at a time on extracted wires.
+SETUP_MARGIN        := 0.05
+GRT_HOLD_MARGIN     := 0.08
 # Capacity held back on each layer for the detailed router
 ROUTE_ADJUSTMENT    := Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 1.0
 # Layers of the global router: TopMetal1 only with no capacity (global_route.tcl)
@@ -95,9 +112,8 @@ GRT_LAYERS          := Metal2-TopMetal1
 GRT_ITERATIONS      := 20
 ANTENNA_DIODE       := sg13g2_antennanp
 ANTENNA_MARGIN      := 30
-ANTENNA_ITERATIONS  := 2
-# Detailed-route iterations; the router's default is 64
-DRT_ITERATIONS      := 8
+# Rounds of diodes and rerouting after detailed routing
+ANTENNA_ITERATIONS  := 3
 FILL_CELLS          := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 ROUTE_THREADS       := 8
 # Extraction rules of the router's own flow, until sign-off extracts

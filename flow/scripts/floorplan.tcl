@@ -28,29 +28,16 @@ if {[llength $kept_nets]} {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
+# Fixed at RTL freeze, with the core on the cell grid
+set core_width  $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set margin      $::env(CORE_MARGIN)
+set die_width   [expr {$core_width + 2 * $margin}]
+set die_height  [expr {$core_height + 2 * $margin}]
+if {abs($core_width / 0.48 - round($core_width / 0.48)) > 1e-6
+    || abs($core_height / 3.78 - round($core_height / 3.78)) > 1e-6} {
+  error "floorplan.tcl: core $core_width x $core_height um is off the cell grid"
 }
-
-set core_area [expr {($cell_area * $::env(AREA_GROWTH) + $macro_area) / $::env(UTILIZATION)}]
-set site_width 0.48
-set row_height 3.78
-set core_width  [expr {$site_width * round(sqrt($core_area * $::env(ASPECT)) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $::env(ASPECT) / $row_height)}]
-set margin $::env(CORE_MARGIN)
-set die_width  [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
 
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_width $die_height] \

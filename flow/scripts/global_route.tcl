@@ -40,6 +40,30 @@ global_connect
 global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose \
   -congestion_report_file $reports/global_route_congestion.rpt
 
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+# Both corners are loaded, so setup is repaired at slow and hold at fast in
+# the same calls. Cells that repair adds are legalized and only their nets
+# are routed again.
+proc reroute_moved {} {
+  global_route -start_incremental
+  detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(BUILD)/reports/global_route_congestion.rpt
+}
+
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+reroute_moved
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+reroute_moved
+check_placement -verbose
+global_connect
+
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 write_db $::env(BUILD)/5_1_grt.odb
 
@@ -53,4 +77,9 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
   -digits 3 > $reports/global_route_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $reports/global_route_drv.txt
+set file [open $reports/global_route_summary.txt w]
+puts $file [format "%-24s %12.3f ns" "setup WNS" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $file [format "%-24s %12.3f ns" "hold WNS" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $file [format "%-24s %12.3f ns" "setup TNS" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+close $file
 clock_report $reports/global_route_clock.txt

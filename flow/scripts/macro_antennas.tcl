@@ -3,10 +3,10 @@
 # ============================================================================
 # The SRAM's LEF states no antenna areas, so check_antennas sees no gate
 # behind its inputs. Each net into an SRAM input gets an sg13g2_antennanp
-# beside the SRAM pin. Nets from tie cells, which stand a few um from their
-# pin, are left out, and so are the outputs, whose read registers stand
-# beside their pins. Sourced by global_route.tcl ahead of global routing;
-# detailed placement follows.
+# beside the SRAM pin, tied inputs too (run r16: 84 antenna nets at sign-off,
+# some on tie nets that the flow's check passed). The outputs are left out,
+# since their read registers stand beside their pins. Sourced by
+# global_route.tcl ahead of global routing; detailed placement follows.
 set block  [ord::get_db_block]
 set diode  [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
 set diodes 0
@@ -35,8 +35,6 @@ foreach macro [$block getInsts] {
       ? [$macro_box yMin] - [ord::microns_to_dbu [expr {$::env(MACRO_HALO) + 2}]]
       : [$macro_box yMax] + [ord::microns_to_dbu [expr {$::env(MACRO_HALO) + 2}]]}]
     if {[$mterm getIoType] eq "INPUT"} {
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
       add_diode $net $x $edge_y
     }
   }

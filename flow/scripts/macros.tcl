@@ -57,9 +57,11 @@ set bands {
   bank3 MX none
 }
 
+# West and east columns along the core's side edges, with the logic spine
+# between them
 set column_left [list \
   [expr {$core_left + $::env(MACRO_WEST)}] \
-  [expr {$core_left + $::env(MACRO_WEST) + $macro_width + $::env(MACRO_GAP_X)}]]
+  [expr {$core_right - $::env(MACRO_EAST) - $macro_width}]]
 
 proc snap {value origin pitch} {
   return [expr {$origin + $pitch * floor(($value - $origin) / $pitch + 1e-6)}]
@@ -86,8 +88,12 @@ foreach {band orientation below} $bands {
   }
 }
 
-set macro_right [expr {[snap [lindex $column_left 1] $core_left $site_width] + $macro_width}]
-set macro_left  [snap [lindex $column_left 0] $core_left $site_width]
+set west_left   [snap [lindex $column_left 0] $core_left $site_width]
+set west_right  [expr {$west_left + $macro_width}]
+set east_left   [snap [lindex $column_left 1] $core_left $site_width]
+set east_right  [expr {$east_left + $macro_width}]
+set spine_left  [expr {$west_right + $::env(MACRO_HALO)}]
+set spine_right [expr {$east_left - $::env(MACRO_HALO)}]
 
 # ----------------------------------------------------------------------------
 # Halos
@@ -95,52 +101,64 @@ set macro_left  [snap [lindex $column_left 0] $core_left $site_width]
 set halo $::env(MACRO_HALO)
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# ----------------------------------------------------------------------------
-# Placement blockages
-# ----------------------------------------------------------------------------
-proc blockage {left bottom right top soft} {
-  set box [odb::dbBlockage_create [ord::get_db_block] \
-    [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
-    [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]]
-  if {$soft} {
-    $box setSoft
+# Row stubs in the side margins beside the columns get no supply strap
+foreach row [$block getRows] {
+  if {[ord::dbu_to_microns [[$row getBBox] dx]] < 20.0} {
+    odb::dbRow_destroy $row
   }
 }
 
-# Back-to-back gap between row banks 1 and 2
-set gap_bottom [expr {[dict get $band_bottom bank2] + $macro_height}]
-set gap_top    [dict get $band_bottom bank1]
-blockage $macro_left $gap_bottom $macro_right $gap_top 0
-
-# Column gap, kept for north-south wiring over its whole height
-set gap_left  [expr {$macro_left + $macro_width + $halo}]
-set gap_right [expr {[snap [lindex $column_left 1] $core_left $site_width] - $halo}]
-if {$gap_right > $gap_left} {
-  blockage $gap_left $core_bottom $gap_right $core_top 0
+# ----------------------------------------------------------------------------
+# Placement blockages
+# ----------------------------------------------------------------------------
+proc blockage {left bottom right top} {
+  if {$right <= $left || $top <= $bottom} return
+  odb::dbBlockage_create [ord::get_db_block] \
+    [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+    [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
 }
 
-# Channel interiors. Only rows along a pin edge (the read registers, the
-# SRAM input logic and its hold cells) and the east mouth of each channel
-# take cells. All other logic lies in the east strip and the west column,
-# so that no unit straddles an SRAM band: over a macro only the horizontal
-# Metal5 is free, and a net between two channels must go round the columns
-# (run r07: 695 such nets, setup -3.28 ns at global route). The channels
-# stay open for the east-west wiring between the pin rows and the strip.
+# Back-to-back gap between row banks 1 and 2, in both columns
+set gap_bottom [expr {[dict get $band_bottom bank2] + $macro_height}]
+set gap_top    [dict get $band_bottom bank1]
+blockage $core_left $gap_bottom $spine_left $gap_top
+blockage $spine_right $gap_bottom $core_right $gap_top
+
+# Channel interiors. Each channel is split by the spine into two halves,
+# and only the rows along a pin edge (read registers, SRAM input logic and
+# its hold cells) and the mouth of each half on the spine take cells. All
+# other logic lies in the spine, so that no unit straddles an SRAM band. The
+# halves stay open for the east-west wiring between the pin rows and the
+# spine. The bitmap port registers get an open area at the west end of
+# read channel B, in front of their pins.
 set pin_row $::env(PIN_ROW_DEPTH)
-set mouth $::env(MOUTH_DEPTH)
-set channels {}
-foreach {upper lower upper_pins lower_pins} {
-  tile  bank0 1 0
-  bank0 bank1 1 1
-  bank2 bank3 1 1
+set mouth   $::env(MOUTH_DEPTH)
+lassign $::env(PORT_AREA) port_width port_height
+set channel_middle [dict create]
+foreach {name upper lower upper_pins lower_pins} {
+  displacement tile  bank0 1 0
+  a            bank0 bank1 1 1
+  b            bank2 bank3 1 1
 } {
   set channel_top    [expr {[dict get $band_bottom $upper] - $halo}]
   set channel_bottom [expr {[dict get $band_bottom $lower] + $macro_height + $halo}]
   set free_top    [expr {$upper_pins ? $channel_top - $pin_row : $channel_top}]
   set free_bottom [expr {$lower_pins ? $channel_bottom + $pin_row : $channel_bottom}]
-  blockage $macro_left $free_bottom [expr {$macro_right - $mouth}] $free_top 0
-  lappend channels $upper $lower $free_bottom $free_top
+  set middle [expr {($channel_top + $channel_bottom) / 2.0}]
+  dict set channel_middle $name $middle
+
+  if {$name eq $::env(BM_CHANNEL)} {
+    set port_right  [expr {$core_left + $port_width}]
+    set port_bottom [expr {$middle - $port_height / 2.0}]
+    set port_top    [expr {$middle + $port_height / 2.0}]
+    blockage $core_left $free_bottom $port_right $port_bottom
+    blockage $core_left $port_top $port_right $free_top
+    blockage $port_right $free_bottom [expr {$spine_left - $mouth}] $free_top
+  } else {
+    blockage $core_left $free_bottom [expr {$spine_left - $mouth}] $free_top
+  }
+  blockage [expr {$spine_right + $mouth}] $free_bottom $core_right $free_top
 }
 
-puts [format "Macros: columns at %.2f and %.2f um, channels %.1f um" \
-  {*}$column_left $channel]
+puts [format "Macros: columns at %.2f and %.2f um, spine %.2f to %.2f um, channels %.1f um" \
+  $west_left $east_left $spine_left $spine_right $channel]

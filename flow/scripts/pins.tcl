@@ -4,8 +4,6 @@
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set die_width  [ord::dbu_to_microns [$die xMax]]
-set die_height [ord::dbu_to_microns [$die yMax]]
-set middle [expr {$die_height / 2.0}]
 
 proc port_names {patterns} {
   set names {}
@@ -19,10 +17,10 @@ proc span {center length} {
   return "[format %.2f [expr {$center - $length / 2.0}]]-[format %.2f [expr {$center + $length / 2.0}]]"
 }
 
-# North and south pins stay east of the macro columns, so that none faces a
-# macro. The macros block Metal1 to Metal4.
-set strip_left  [expr {$macro_right + $halo + $::env(PIN_CLEARANCE)}]
-set strip_right [expr {$die_width - $::env(PIN_CLEARANCE)}]
+# North and south pins stay over the spine, so that none faces a macro.
+# The macros block Metal1 to Metal4.
+set strip_left  [expr {$spine_left + $::env(PIN_CLEARANCE)}]
+set strip_right [expr {$spine_right - $::env(PIN_CLEARANCE)}]
 set strip "[format %.2f $strip_left]-[format %.2f $strip_right]"
 
 # ----------------------------------------------------------------------------
@@ -40,18 +38,20 @@ set south [port_names {test_mode scan_en scan_in[*] scan_out[*]}]
 set_io_pin_constraint -region bottom:$strip -pin_names $south -group -order
 
 # ----------------------------------------------------------------------------
-# West: bitmap stream, in front of the writer column
+# West: bitmap stream, in front of its port registers in read channel B
 # ----------------------------------------------------------------------------
 set west [port_names {bm_tvalid bm_tready bm_tlast bm_tuser bm_tdata[*]}]
-set_io_pin_constraint -region left:[span $middle 160] -pin_names $west -group -order
+set west_middle [expr {[dict get $channel_middle $::env(BM_CHANNEL)]}]
+set_io_pin_constraint -region left:[span $west_middle [lindex $::env(PORT_AREA) 1]] -pin_names $west -group -order
 
 # ----------------------------------------------------------------------------
-# East: mirror formatter
+# East: mirror formatter, at the east end of read channel B
 # ----------------------------------------------------------------------------
 set east [port_names {mf_valid mf_ready mf_row_end mf_band_end mf_states[*]}]
-set_io_pin_constraint -region right:[span $middle 120] -pin_names $east -group -order
+set east_middle [expr {[dict get $channel_middle $::env(MF_CHANNEL)]}]
+set_io_pin_constraint -region right:[span $east_middle 40] -pin_names $east -group -order
 
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 1.68
 
 set unplaced [expr {[llength [get_ports *]] - [llength $north] - [llength $south] \
   - [llength $west] - [llength $east]}]

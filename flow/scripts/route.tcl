@@ -17,9 +17,27 @@ repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ra
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+# The routing layers set above (Metal2 to Metal5) bound the router, which
+# runs until it is clean.
+set route_args [list -output_drc $reports/route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# ----------------------------------------------------------------------------
+# Antennas on the routed wires
+# ----------------------------------------------------------------------------
+# Each round of diodes is followed by a route of the changed nets.
+for {set round 1} {$round <= $::env(ANTENNA_ITERATIONS)} {incr round} {
+  if {![check_antennas -report_file $reports/route_antennas_$round.txt]} break
+  repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/route_antennas.txt
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-# Fill goes in ahead of the router, so that it routes around finished rows.
 # Decap cells are left out because they break rule M1.b. The channel
 # blockages kept logic out of the channels during placement; they go now,
 # so that every row is filled.
@@ -29,16 +47,6 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Detailed routing
-# ----------------------------------------------------------------------------
-# The routing layers set above (Metal2 to Metal5) bound the router.
-set route_args [list -output_drc $reports/route_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DRT_ITERATIONS)]
-detailed_route {*}$route_args
-
-check_antennas -report_file $reports/route_antennas.txt
 
 write_db $::env(BUILD)/5_2_route.odb
 write_def $::env(BUILD)/5_2_route.def
