@@ -104,6 +104,7 @@ GATE_BALANCE_TOLERANCE := 0.08
 # stage, since sign-off times one corner at a time on extracted wires.
 SETUP_MARGIN        := 0.05
 GRT_HOLD_MARGIN     := 0.08
+GRT_REPAIR_ROUNDS   := 2
 # Capacity held back on each layer for the detailed router
 ROUTE_ADJUSTMENT    := Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 1.0
 # Layers of the global router: TopMetal1 only with no capacity (global_route.tcl)

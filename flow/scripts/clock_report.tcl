@@ -90,6 +90,67 @@ proc clock_leaf_sinks {pins} {
 }
 
 # ----------------------------------------------------------------------------
+# Proc: clock pins of the registers behind the data ports of one clock
+# ----------------------------------------------------------------------------
+# Registers that capture a data input through logic, or launch a data
+# output, found by a walk of the netlist from each port. Clocks, resets and
+# the test ports are left out.
+proc port_register_walk {net forward depth found_name} {
+  upvar 1 $found_name found
+  if {$depth > 24 || $net eq "NULL"} return
+  if {$forward} {
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_sdf* $master]} {
+        if {[[$term getMTerm] getName] eq "D"} {
+          dict set found [$inst getName] 1
+        }
+      } elseif {![[$inst getMaster] isBlock] && ![string match *lgcp* $master]
+                && ![string match sg13g2_dl* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            port_register_walk [$output getNet] 1 [expr {$depth + 1}] found
+          }
+        }
+      }
+    }
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} return
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+      dict set found [$inst getName] 1
+    } elseif {![[$inst getMaster] isBlock] && ![string match sg13g2_dl* $master]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          port_register_walk [$input getNet] 0 [expr {$depth + 1}] found
+        }
+      }
+    }
+  }
+}
+
+proc clock_port_register_pins {clock} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[regexp {^(core_clk|apb_pclk|core_rst_n|apb_presetn|scan_|test_mode)} $name]} continue
+    port_register_walk [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}] 0 found
+  }
+  set pins {}
+  foreach pin [clock_flop_pins $clock] {
+    if {[dict exists $found [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# ----------------------------------------------------------------------------
 # Proc: clock and slack figures of a stage
 # ----------------------------------------------------------------------------
 proc clock_report {file_name} {
@@ -119,6 +180,10 @@ proc clock_report {file_name} {
     puts $file [format "  %-28s %10.3f ns" "insertion delay, most" [sta::time_sta_ui $late]]
     puts $file [format "  %-28s %10.3f ns" "skew at flops" [sta::time_sta_ui [expr {$late - $early}]]]
     puts $file [format "  %-28s %10d" "largest leaf" [clock_leaf_sinks $flops]]
+    lassign [clock_statistics [clock_latencies $clock [clock_port_register_pins $clock]]] \
+      count early mean_ports late
+    puts $file [format "  %-28s %10d" "port registers" $count]
+    puts $file [format "  %-28s %10.3f ns" "skew at port registers" [sta::time_sta_ui [expr {$late - $early}]]]
     if {$clock ne "core_clk"} continue
 
     puts $file ""

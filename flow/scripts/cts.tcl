@@ -290,6 +290,9 @@ detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
 # ----------------------------------------------------------------------------
 # A leaf with more than CTS_LEAF_SINKS sinks gets a second driver of the same
 # cell for its eastern half, so that a late flop can still join any leaf.
+# Inner tree nets are split the same way, since the builder gives the root
+# buffer of each gated branch 16 buffers (run r17) against the library's
+# fanout limit of 8.
 set split 0
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -304,6 +307,9 @@ foreach net [$block getNets] {
     if {[[$term getMTerm] getName] in {CLK A_CLK}} {
       set clocked 1
     }
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    set clocked 1
   }
   if {!$clocked || [llength $sinks] <= $::env(CTS_LEAF_SINKS)} continue
   set sinks [lsort -integer -index 0 $sinks]

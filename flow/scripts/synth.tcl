@@ -18,6 +18,12 @@ read_liberty -lib -overwrite -setattr liberty_cell $sram_lib
 read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# Register arrays are mapped to flops word by word before synthesis merges
+# their ports into wider words, so that each flop keeps the RTL's word index.
+yosys proc
+memory_collect
+memory_map
+
 # The stop output stays a net of its own, so that a later change can replace
 # only the stop logic. read_slang names each instance's module MODULE$PATH.
 foreach module $::env(KEEP_MODULES) {
