@@ -155,8 +155,9 @@ built yet" names a run that does not exist so far.
        records are ready, at edge R+6 after the refill starts at edge R. The
        set becomes active at that band start. A strobe that meets the
        refill takes up to 18 cycles, counted as a conflict.
-     - apb (a band after a commit uses the committed data). A strobe inside
-       the refill window is not tested yet.
+     - apb (a band after a commit uses the committed data) and refill (a
+       strobe at each core edge from R-8 to R+9 around the refill start R,
+       every band on exactly one set, 17 cycles from a strobe at R)
    * - R2-5
      - The X and Y clamps followed different rules. A mirror at Y = B+30.5
        between rows 0 and 15 gray read 0 instead of 7.5, and X = 2047 took

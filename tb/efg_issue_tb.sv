@@ -208,13 +208,12 @@ module efg_issue_tb;
   endfunction
 
   // ==========================================================================
-  // Run
+  // Trace cases
   // ==========================================================================
-  initial begin
+  task automatic run_trace();
     string      folder;
     issue_out_t line;
 
-    void'($value$plusargs("case=%s", case_name));
     folder = {"tests/cases/", case_name, "/"};
     for (int i = 0; i < MAX_CYCLES; i++) begin
       stimulus[i] = '0;
@@ -256,6 +255,270 @@ module efg_issue_tb;
       $display("case %s, %0d cycles compared up to cycle %0d", case_name, cycles, line.cycle);
       $display("BENCH PASS");
     end
+  endtask
+
+  // ==========================================================================
+  // Starved coordinate queue
+  // ==========================================================================
+  localparam int BAND_BLOCKS    = BAND_ROWS * WORDS;
+  localparam int BAND_MIRRORS   = BAND_ROWS * MIRRORS;
+  localparam int BLOCK_DELAY    = 3;
+  localparam int STARVE_CYCLES  = 12000;
+  localparam int RESUME_CYCLES  = 2;
+  localparam int HOLD_CYCLES    = 4;
+  localparam int FIXED_PAUSES   = 8;
+
+  // Pauses of the coordinate supply: before the band's second block, before
+  // and after a row end, mid-row, and before the band's last block
+  localparam int PAUSE_BLOCK  [FIXED_PAUSES] = '{1, 57, 239, 240, 700, 1203, 2881, 5759};
+  localparam int PAUSE_LENGTH [FIXED_PAUSES] = '{12, 3, 7, 9, 20, 6, 15, 10};
+
+  int          starve_cycle = 0;
+  logic [31:0] starve_random = 32'h2545_F491;
+
+  function automatic logic [31:0] starve_next();
+    starve_random ^= starve_random << 13;
+    starve_random ^= starve_random >> 17;
+    starve_random ^= starve_random << 5;
+    return starve_random;
+  endfunction
+
+  function automatic void starve_fail(input string message);
+    if (!failed)
+      $display("BENCH FAIL case starve cycle %0d: %s", starve_cycle, message);
+    failed = 1'b1;
+  endfunction
+
+  // A few lanes sit one row lower, so a window or a short residency carries
+  // the rest of their group
+  function automatic logic [4:0] starve_row(input int row, input int column);
+    return ((column * 7 + row * 3) % 19 == 5) ? 5'd1 : 5'd0;
+  endfunction
+
+  // Lane tags: the threshold names the tile, and fx and fy the column modulo
+  // 256, so every issued lane shows which mirror it carries
+  function automatic coord_block_t starve_block(input int block);
+    coord_block_t result;
+    int           row;
+    int           column;
+    row    = block / WORDS;
+    result = '0;
+    for (int p = 0; p < LANES; p++) begin
+      column = LANES * (block % WORDS) + p;
+      result.lane[p].x0 = 11'(column);
+      result.lane[p].fx = 4'(column);
+      result.lane[p].y0 = starve_row(row, column);
+      result.lane[p].fy = 4'(column >> 4);
+    end
+    result.thr_current = 12'(TILES_PER_ROW * row + LANES * (block % WORDS) / TILE_WIDTH);
+    result.thr_next    = result.thr_current + 12'd1;
+    return result;
+  endfunction
+
+  // Issued lanes must be the next mirrors in order, from the slot of the
+  // next mirror on, never past a row end
+  function automatic void starve_check_issue(inout int next_mirror, input bit band_end_seen);
+    int         count;
+    int         mirror;
+    int         row;
+    int         column;
+    int         slot;
+    lane_desc_t desc;
+    bit         push;
+    bit         row_end;
+    count = $countones(issued);
+    push  = 1'b0;
+    if (count != 0) begin
+      if (next_mirror + count > BAND_MIRRORS)
+        starve_fail($sformatf("%0d lanes issued after mirror %0d of %0d", count, next_mirror, BAND_MIRRORS));
+      if (next_mirror % MIRRORS + count > MIRRORS)
+        starve_fail($sformatf("issue of %0d lanes from mirror %0d crosses a row end", count, next_mirror));
+      for (int i = 0; i < count; i++) begin
+        mirror = next_mirror + i;
+        row    = mirror / MIRRORS;
+        column = mirror % MIRRORS;
+        slot   = mirror % LANES;
+        desc   = lane_desc[slot];
+        if (!issued[slot]) begin
+          starve_fail($sformatf("issued 0x%02h does not start at slot %0d (mirror %0d)", issued, next_mirror % LANES,
+                                next_mirror));
+        end else if (desc.thr != 12'(TILES_PER_ROW * row + column / TILE_WIDTH) || desc.fx != 4'(column) ||
+                     desc.fy != 4'(column >> 4) || desc.x_pos[3:0] != 4'(column) || !desc.x_inc) begin
+          starve_fail($sformatf("slot %0d carries thr %0d fx %0d fy %0d, expected row %0d column %0d", slot,
+                                desc.thr, desc.fx, desc.fy, row, column));
+        end
+        if (word_member[slot] !== (mirror / LANES == next_mirror / LANES))
+          starve_fail($sformatf("word_member[%0d] is %b for mirror %0d", slot, word_member[slot], mirror));
+        if (slot == LANES - 1)
+          push = 1'b1;
+      end
+      next_mirror += count;
+    end
+    row_end = push && next_mirror % MIRRORS == 0;
+    if (word_push !== push)
+      starve_fail($sformatf("word_push %b, expected %b", word_push, push));
+    if (word_row_end !== row_end)
+      starve_fail($sformatf("word_row_end %b, expected %b", word_row_end, row_end));
+    if (word_band_end !== (row_end && next_mirror == BAND_MIRRORS))
+      starve_fail($sformatf("word_band_end %b at mirror %0d", word_band_end, next_mirror));
+    if (band_end_seen != (count != 0 && next_mirror == BAND_MIRRORS))
+      starve_fail($sformatf("band_end %b for an issue that ends at mirror %0d", band_end_seen, next_mirror));
+  endfunction
+
+  task automatic run_starve();
+    int   produced;
+    int   popped;
+    int   next_mirror;
+    int   pause;
+    int   pause_left;
+    int   hold_left;
+    int   resume_left;
+    int   band_start_cycle;
+    int   starved_cycles;
+    int   tail_issues;
+    int   resumes;
+    int   pause_count;
+    int   mirror_before;
+    int   after_end;
+    bit   band_on;
+    bit   band_done;
+    bit   pop_seen;
+    bit   end_seen;
+    bit   head_valid;
+    bit   head_was_valid;
+    bit   issue_seen;
+    logic [31:0] coin;
+
+    // The controller asserts that the queue never runs dry after the first
+    // load, which the displacement unit guarantees in the block. This case
+    // starves it on purpose, so the assertion is switched off.
+    $assertoff(0, dut.a_no_starve);
+
+    produced         = 0;
+    popped           = 0;
+    next_mirror      = 0;
+    pause            = 0;
+    pause_left       = 0;
+    hold_left        = HOLD_CYCLES;
+    resume_left      = 0;
+    band_start_cycle = 8;
+    starved_cycles   = 0;
+    tail_issues      = 0;
+    resumes          = 0;
+    pause_count      = 0;
+    after_end        = 0;
+    band_on          = 1'b0;
+    band_done        = 1'b0;
+    end_seen         = 1'b0;
+    head_was_valid   = 1'b0;
+
+    repeat (RESET_EDGES) @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+
+    for (starve_cycle = 0; starve_cycle < STARVE_CYCLES && !failed; starve_cycle++) begin
+      // inputs of this cycle
+      coin       = starve_next();
+      head_valid = band_on && produced > popped;
+      drive                  = '0;
+      drive.band_start       = starve_cycle == band_start_cycle;
+      drive.band_active      = band_on;
+      drive.queue_head_valid = head_valid;
+      drive.queue_head       = head_valid ? starve_block(popped) : '0;
+      drive.resident_rows    = (hold_left > 0 || coin[2:0] != 3'd0) ? 6'd32 : 6'd2;
+
+      // registered outputs of the last edge, then this cycle's decision
+      @(negedge clk);
+      mirror_before = next_mirror;
+      starve_check_issue(next_mirror, end_seen);
+      issue_seen = next_mirror != mirror_before;
+      if (end_seen)
+        band_done = 1'b1;
+      if (issue_seen && !head_was_valid && mirror_before % LANES != 0)
+        tail_issues++;
+      if (resume_left > 0) begin
+        resume_left = issue_seen ? 0 : resume_left - 1;
+        if (!issue_seen && resume_left == 0)
+          starve_fail($sformatf("no issue within %0d cycles after the queue head returned", RESUME_CYCLES));
+      end
+      if (band_on && !head_was_valid && !issue_seen && next_mirror > 0 && next_mirror < BAND_MIRRORS)
+        starved_cycles++;
+      if (head_valid && !head_was_valid && band_on) begin
+        resumes++;
+        resume_left = RESUME_CYCLES;
+      end
+      head_was_valid = head_valid;
+
+      pop_seen = queue_pop === 1'b1;
+      end_seen = band_end === 1'b1;
+      if (pop_seen && !head_valid)
+        starve_fail("queue_pop with no block at the queue head");
+      if (end_seen && !band_on)
+        starve_fail("band_end with no band active");
+      if (band_done && band_end !== 1'b0)
+        starve_fail("band_end after the band had ended");
+      @(posedge clk);
+
+      // band, queue and supply at the edge
+      if (drive.band_start)
+        band_on = 1'b1;
+      if (end_seen)
+        band_on = 1'b0;
+      if (pop_seen)
+        popped++;
+      if (pause_left > 0) begin
+        pause_left--;
+      end else if (pause < FIXED_PAUSES && produced == PAUSE_BLOCK[pause]) begin
+        pause_left = PAUSE_LENGTH[pause] - 1;
+        pause++;
+        pause_count++;
+      end else if (produced >= COORD_QUEUE && produced < BAND_BLOCKS && coin[31:25] == 7'd0) begin
+        pause_left = 4 + int'(coin[24:21]);
+        pause_count++;
+      end else if (band_on && starve_cycle >= band_start_cycle + BLOCK_DELAY && produced < BAND_BLOCKS &&
+                   produced - popped < COORD_QUEUE) begin
+        produced++;
+      end
+
+      // full residency from a pause until the supply has been back a while
+      if (pause_left > 0 || (band_on && produced == popped))
+        hold_left = HOLD_CYCLES;
+      else if (hold_left > 0)
+        hold_left--;
+      #(DRIVE_DELAY);
+
+      // a few idle cycles after the end, in which nothing may issue
+      if (band_done)
+        after_end++;
+      if (after_end > HOLD_CYCLES)
+        break;
+    end
+
+    if (!band_done)
+      starve_fail($sformatf("band did not end: %0d of %0d mirrors issued, %0d of %0d blocks popped", next_mirror,
+                            BAND_MIRRORS, popped, BAND_BLOCKS));
+    if (next_mirror != BAND_MIRRORS || popped != BAND_BLOCKS || produced != BAND_BLOCKS)
+      starve_fail($sformatf("%0d of %0d mirrors issued, %0d of %0d blocks popped", next_mirror, BAND_MIRRORS,
+                            popped, BAND_BLOCKS));
+    if (starved_cycles < 50 || tail_issues == 0 || resumes < FIXED_PAUSES)
+      starve_fail($sformatf("case too weak: %0d starved cycles, %0d carried tails, %0d resumptions",
+                            starved_cycles, tail_issues, resumes));
+    if (!failed) begin
+      $display("case starve, %0d cycles, %0d pauses, %0d starved cycles, %0d carried tails, %0d resumptions",
+               starve_cycle, pause_count, starved_cycles, tail_issues, resumes);
+      $display("BENCH PASS");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  initial begin
+    void'($value$plusargs("case=%s", case_name));
+    if (case_name == "starve")
+      run_starve();
+    else
+      run_trace();
     $finish;
   end
 

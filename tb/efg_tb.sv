@@ -126,10 +126,12 @@ module efg_tb;
 
   real         core_period     = 8.695;
   real         core_high       = 4.348;
+  real         core_rise_at    = 0.0;
   longint      core_edges      = 0;
   longint      origin          = 0;
   bit          reset_checks    = 1'b0;
   bit          quiet_check     = 1'b0;
+  bit          payload_clear   = 1'b1;
 
   // case files
   logic [31:0] stim         [0:31];
@@ -149,6 +151,8 @@ module efg_tb;
   int          stream_total    = 0;
   int          stream_restart  = 0;
   bit          beat_taken      = 1'b0;
+  int          bitmap_first    = 0;
+  int          limit_base      = 0;
 
   // ready pattern
   bit          ready_on        = 1'b0;
@@ -177,6 +181,11 @@ module efg_tb;
   longint      first_valid     = -1;
   bit          out_waiting     = 1'b0;
   logic [13:0] out_waiting_word = '0;
+
+  // refill sweep
+  bit          capture_on      = 1'b0;
+  logic [13:0] captured     [0:BAND_WORDS-1];
+  logic [63:0] refill_tiles [0:1][0:TILE_WORDS-1];
 
   // APB master
   real         apb_aligned_at  = -1.0;
@@ -226,6 +235,7 @@ module efg_tb;
       #(core_period - core_high);
       core_clk = 1'b1;
       core_edges++;
+      core_rise_at = $realtime;
       #(core_high);
       core_clk = 1'b0;
     end
@@ -258,14 +268,44 @@ module efg_tb;
     cycle = core_edges + 1 - origin;
 
     beat_taken = bm_tvalid && bm_tready === 1'b1;
+    if (beat_taken && bm_tuser) begin
+      bitmap_first = stream_next;
+      limit_base   = 0;
+    end
     if (beat_taken)
       stream_next++;
+
+    // Rows from base + 32 on wait in the input register, one beat at most.
+    // The highest index strobed since the bitmap start or core reset bounds
+    // the base from above.
+    if (!core_rst_n) begin
+      bitmap_first = 0;
+      limit_base   = 0;
+    end else if (step_strobe && int'(step_index) > limit_base) begin
+      limit_base = int'(step_index);
+    end
+    if (reset_checks && core_rst_n && stream_next - bitmap_first > (limit_base + 32) * ROW_BEATS + 1)
+      fail($sformatf("beat %0d of the bitmap taken while no strobe had moved the base above %0d", stream_next -
+                     bitmap_first - 1, limit_base));
 
     if (reset_checks && !core_rst_n) begin
       if (mf_valid !== 1'b0)
         fail("mf_valid not low during core reset");
       if (bm_tready !== 1'b0)
         fail("bm_tready not low during core reset");
+    end
+
+    // Payload keeps its reset value of 0 until the first word after a reset
+    if (!core_rst_n)
+      payload_clear = 1'b1;
+    else if (mf_valid === 1'b1)
+      payload_clear = 1'b0;
+    if (reset_checks && payload_clear && {mf_band_end, mf_row_end, mf_states} !== '0) begin
+      if (core_rst_n)
+        fail($sformatf("mf_ payload %h after core reset, before the first word, expected 0",
+                       {mf_band_end, mf_row_end, mf_states}));
+      else
+        fail($sformatf("mf_ payload %h during core reset, expected 0", {mf_band_end, mf_row_end, mf_states}));
     end
     if (quiet_check && core_rst_n && mf_valid !== 1'b0)
       fail("mf_valid high while no band was started");
@@ -386,6 +426,9 @@ module efg_tb;
       fail($sformatf("word %0d (band %0d, row %0d, word %0d) at cycle %0d: got %h, expected %h",
                      words_seen, bands_done, band_word / WORDS, band_word % WORDS, cycle, seen, wanted));
     end
+
+    if (capture_on && band_word < BAND_WORDS)
+      captured[band_word] = seen;
 
     words_seen++;
     band_word++;
@@ -632,6 +675,9 @@ module efg_tb;
       fail("mf_valid high in the first cycle after core reset release");
     if (bm_tready !== 1'b0)
       fail("bm_tready high in the first cycle after core reset release");
+    if ({mf_band_end, mf_row_end, mf_states} !== '0)
+      fail($sformatf("mf_ payload %h in the first cycle after core reset release, expected 0",
+                     {mf_band_end, mf_row_end, mf_states}));
   endtask
 
   // The case and bench cycle numbers agree from here on
@@ -912,11 +958,242 @@ module efg_tb;
   endtask
 
   // ==========================================================================
+  // Strobe inside the refill after a commit
+  // ==========================================================================
+  localparam int    REFILL_OFFSETS  = 18;
+  localparam int    IDLE_LATENCY    = 12;
+  localparam int    REFILL_READY    = 6;
+  localparam real   PHASE_LOW_NS    = 2.8;
+  localparam real   PHASE_HIGH_NS   = 5.0;
+
+  // Second tile set: every tile moved, retilted and given another threshold
+  task automatic make_refill_tiles();
+    logic [63:0] x_word;
+    logic [63:0] y_word;
+    for (int t = 0; t < TILES; t++) begin
+      x_word = own_tiles[2 * t];
+      y_word = own_tiles[2 * t + 1];
+      x_word[63:48] = x_word[63:48] + 16'(37 * 16 + 5);
+      x_word[47:32] = x_word[47:32] - 16'(40 + (t * 3) % 16);
+      x_word[11:0]  = 12'(3000 - (t * 211) % 1600);
+      y_word[63:48] = y_word[63:48] + 16'(2 * 16 + 8);
+      y_word[47:32] = 16'(-$signed(y_word[47:32]));
+      refill_tiles[0][2 * t]     = own_tiles[2 * t];
+      refill_tiles[0][2 * t + 1] = own_tiles[2 * t + 1];
+      refill_tiles[1][2 * t]     = x_word;
+      refill_tiles[1][2 * t + 1] = y_word;
+    end
+  endtask
+
+  // Words of the last band that differ from the given tile data
+  task automatic band_mismatches(input int data, output int count, output int first);
+    logic [13:0] wanted;
+    for (int w = 0; w < TILE_WORDS; w++)
+      model_tiles[w] = refill_tiles[data][w];
+    count = 0;
+    first = -1;
+    for (int index = 0; index < BAND_WORDS; index++) begin
+      wanted = model_word(0, index);
+      if (captured[index] !== wanted) begin
+        if (first < 0)
+          first = index;
+        count++;
+      end
+    end
+  endtask
+
+  // One band at base 0 from a strobe at the given edge. Returns the tile data
+  // it used (-1 for neither or a mix) and the edges from strobe to first word.
+  task automatic refill_band(input longint strobe_edge, input int old_data, input int new_data,
+                             output int used, output longint latency);
+    int old_count;
+    int old_first;
+    int new_count;
+    int new_first;
+    wait_bands(1, $sformatf("band from the strobe at edge %0d", strobe_edge));
+    core_wait(20);
+    if (words_seen != BAND_WORDS)
+      fail($sformatf("%0d words in the band from the strobe at edge %0d", words_seen, strobe_edge));
+    latency = first_valid - 1 - strobe_edge;
+
+    band_mismatches(old_data, old_count, old_first);
+    band_mismatches(new_data, new_count, new_first);
+    if (old_data == new_data) begin
+      used = (old_count == 0) ? old_data : -1;
+      if (old_count != 0)
+        fail($sformatf("band from the strobe at edge %0d: %0d words differ from the set (first %0d)",
+                       strobe_edge, old_count, old_first));
+    end else if (old_count == 0 && new_count == 0) begin
+      used = -1;
+      fail("the two tile sets give the same band");
+    end else if (old_count == 0) begin
+      used = old_data;
+    end else if (new_count == 0) begin
+      used = new_data;
+    end else begin
+      used = -1;
+      fail($sformatf("band from edge %0d mixes sets: %0d words off the old (first %0d), %0d off the new (first %0d)",
+                     strobe_edge, old_count, old_first, new_count, new_first));
+    end
+    clear_outputs();
+  endtask
+
+  // Waits for an APB edge with the next core edge PHASE_LOW_NS to
+  // PHASE_HIGH_NS later. The commit then crosses at the same core edge
+  // counted from that one in every trial, because no edge of either clock
+  // moves across another over the first three APB cycles.
+  task automatic align_apb_phase();
+    real lead;
+    int  tries;
+    tries = 0;
+    do begin
+      @(posedge apb_pclk);
+      lead = core_rise_at + core_period - $realtime;
+      tries++;
+    end while (!(lead > PHASE_LOW_NS && lead < PHASE_HIGH_NS) && tries < 100);
+    if (tries >= 100)
+      fail("no APB edge found at the wanted phase to core_clk");
+    #(DRIVE_DELAY);
+    apb_aligned_at = $realtime;
+  endtask
+
+  task automatic run_refill();
+    longint reference;
+    longint strobe_edge;
+    longint commit_end;
+    longint latency;
+    longint follow_latency;
+    longint expected;
+    int     used;
+    int     active;
+    int     content [0:1];
+    int     trial_new     [0:REFILL_OFFSETS];
+    longint trial_latency [0:REFILL_OFFSETS];
+    longint trial_end     [0:REFILL_OFFSETS];
+    int     refill_offset;
+    longint longest;
+    string  edge_name;
+
+    make_own_tiles();
+    make_refill_tiles();
+    make_own_bitmap(32);
+    power_up();
+
+    // data 0 committed into set 1, rows 0 to 31 resident before any strobe
+    quiet_check = 1'b1;
+    load_set();
+    commit_set();
+    core_wait(120);
+    quiet_check  = 1'b0;
+    check_mode   = CHECK_NONE;
+    capture_on   = 1'b1;
+    clear_outputs();
+    start_cycle_count();
+    monitor_on = 1'b1;
+    start_stream(32, 1'b1);
+    wait_stream("bitmap of the refill bands");
+    core_wait(20);
+
+    // first band takes data 0
+    strobe_edge = core_edges + 2 - origin;
+    strobe_soon(0);
+    refill_band(strobe_edge, 0, 0, used, latency);
+    if (latency != IDLE_LATENCY)
+      fail($sformatf("first band: %0d cycles from strobe to first word, expected %0d", latency, IDLE_LATENCY));
+    active     = 1;
+    content[1] = 0;
+
+    // data 1 into the open set
+    for (int w = 0; w < TILE_WORDS; w++)
+      set_words[w] = refill_tiles[1][w];
+    load_set();
+    content[0] = 1;
+
+    // strobe at 1 to REFILL_OFFSETS core edges after the COMMIT access is set up
+    for (int offset = 1; offset <= REFILL_OFFSETS; offset++) begin
+      strobe_count = 0;
+      align_apb_phase();
+      reference   = core_edges + 1 - origin;
+      strobe_edge = reference + offset;
+      strobe_cycle[0] = strobe_edge;
+      strobe_index[0] = 16'd0;
+      strobe_count    = 1;
+      commit_set();
+      commit_end = core_edges + 1 - origin;
+      refill_band(strobe_edge, content[active], content[1 - active], used, latency);
+      trial_new[offset]     = (used == content[1 - active]) ? 1 : (used == content[active]) ? 0 : -1;
+      trial_latency[offset] = latency;
+      trial_end[offset]     = commit_end - reference;
+
+      if (used == content[active]) begin
+        // the commit waits for this band's end, and the next band takes it
+        apb_check(ADDR_STATUS, 32'(1 << COMMIT_PENDING) | 32'(active << ACTIVE_SET), 32'h0F,
+                  $sformatf("STATUS after the band at offset %0d, old set", offset));
+        strobe_edge = core_edges + 2 - origin;
+        strobe_soon(0);
+        refill_band(strobe_edge, content[active], content[1 - active], used, follow_latency);
+        if (used != content[1 - active])
+          fail($sformatf("band after the one at offset %0d did not take the committed set", offset));
+        if (follow_latency != IDLE_LATENCY)
+          fail($sformatf("band after the one at offset %0d: %0d cycles from strobe to first word, expected %0d",
+                         offset, follow_latency, IDLE_LATENCY));
+      end
+      active = 1 - active;
+      apb_check(ADDR_STATUS, 32'(active << ACTIVE_SET), 32'h0F,
+                $sformatf("STATUS after the committed set became active (offset %0d)", offset));
+    end
+    monitor_on = 1'b0;
+    capture_on = 1'b0;
+
+    // The refill starts at edge R, the first strobe edge whose band takes the
+    // committed set. Earlier strobes keep the old set and start at once, and
+    // later ones start their band at edge R + 6 at the earliest.
+    refill_offset = -1;
+    for (int offset = 1; offset <= REFILL_OFFSETS; offset++) begin
+      if (trial_new[offset] == 1 && refill_offset < 0)
+        refill_offset = offset;
+    end
+    if (refill_offset < 0) begin
+      fail("no band of the sweep took the committed set");
+    end else if (refill_offset == 1) begin
+      fail("the first strobe of the sweep already met the refill, so no strobe came before it");
+    end else if (refill_offset + REFILL_READY > REFILL_OFFSETS) begin
+      fail($sformatf("the sweep ends inside the refill that starts %0d edges after the COMMIT set-up",
+                     refill_offset));
+    end else begin
+      longest = 0;
+      for (int offset = 1; offset <= REFILL_OFFSETS; offset++) begin
+        expected = (offset < refill_offset) ? IDLE_LATENCY :
+                   IDLE_LATENCY + ((refill_offset + REFILL_READY - 1 - offset > 0) ?
+                                   refill_offset + REFILL_READY - 1 - offset : 0);
+        edge_name = (offset < refill_offset) ? $sformatf("R-%0d", refill_offset - offset) :
+                                               $sformatf("R+%0d", offset - refill_offset);
+        $display("strobe at %s: %s set, %0d cycles to the first word (expected %0d)", edge_name,
+                 trial_new[offset] == 1 ? "committed" : trial_new[offset] == 0 ? "old" : "no",
+                 trial_latency[offset], expected);
+        if (trial_new[offset] != ((offset >= refill_offset) ? 1 : 0))
+          fail($sformatf("strobe at edge %s took the %s set", edge_name,
+                         trial_new[offset] == 1 ? "committed" : "old"));
+        if (trial_latency[offset] != expected)
+          fail($sformatf("strobe at edge %s: %0d cycles to the first word, expected %0d", edge_name,
+                         trial_latency[offset], expected));
+        if (refill_offset >= trial_end[offset])
+          fail($sformatf("refill starts %0d edges after the COMMIT set-up, after the access ended at %0d",
+                         refill_offset, trial_end[offset]));
+        if (trial_latency[offset] > longest)
+          longest = trial_latency[offset];
+      end
+      $display("FIGURE refill_first_state_cycles %0d", longest);
+    end
+  endtask
+
+  // ==========================================================================
   // Core reset in mid-traffic
   // ==========================================================================
   task automatic run_reset_core();
     logic [31:0] data;
     int          band_words_before;
+    int          waited;
 
     own_prepare(64);
 
@@ -928,6 +1205,17 @@ module efg_tb;
     commit_set();
     wait_bands(1, "band at row 0");
 
+    // row 32 waits in the input register until a band start moves the base
+    waited = 0;
+    while (stream_next <= 32 * ROW_BEATS && waited < BAND_TIMEOUT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    core_wait(300);
+    if (stream_next != 32 * ROW_BEATS + 1 || bm_tready !== 1'b0)
+      fail($sformatf("%0d beats taken with the base at row 0 and bm_tready %b, expected %0d and 0", stream_next,
+                     bm_tready, 32 * ROW_BEATS + 1));
+
     // band at row 32 with rows 32 to 63 streaming and a random ready
     ready_lfsr = 16'hACE1;
     ready_b    = 64'h7FFF_FFFF_FFFF;
@@ -935,6 +1223,15 @@ module efg_tb;
     ready_on   = 1'b1;
     strobe_soon(32);
     wait_words(BAND_WORDS + 700, "words of the band at row 32");
+
+    // Held row end on mf_, so the reset has a payload of 1 to clear
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+    end while (!(mf_valid === 1'b1 && mf_row_end === 1'b1 && !mf_ready) && waited < BAND_TIMEOUT);
+    if (waited >= BAND_TIMEOUT)
+      fail("no row end word held on mf_ before the core reset");
     band_words_before = band_word;
     if (stream_next >= stream_total)
       fail("bitmap stream finished before the core reset");
@@ -948,7 +1245,7 @@ module efg_tb;
     band_bases.delete();
     band_word = 0;
     apb_done  = 1'b0;
-    $display("core reset at word %0d of the band at row 32", band_words_before);
+    $display("core reset at word %0d of the band at row 32, a row end held on mf_", band_words_before);
     fork
       begin
         apb_read(ADDR_STATUS, data, 1'b1, "STATUS during core reset");
@@ -1240,6 +1537,7 @@ module efg_tb;
         run_case("stress");
       end
       "apb":        run_apb();
+      "refill":     run_refill();
       "reset_core": run_reset_core();
       "reset_apb":  run_reset_apb();
       "reset_both": run_reset_both();

@@ -5,7 +5,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${TB_BUILD:-build/tb}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 period=8.695
@@ -19,6 +19,7 @@ runs=(
   "+test=base_rows"
   "+test=restart"
   "+test=apb"
+  "+test=refill"
   "+test=reset_core"
   "+test=reset_apb"
   "+test=reset_both +seed=1"

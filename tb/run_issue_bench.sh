@@ -5,7 +5,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/issue_tb
+build=${TB_BUILD:-build/issue_tb}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 period=8.695
 
@@ -16,6 +16,7 @@ runs=(
   "+case=clamp"
   "+case=stress"
   "+case=steep"
+  "+case=starve"
 )
 
 # Build
