@@ -154,7 +154,7 @@ built yet" names a run that does not exist so far.
      - A commit starts a refill, and a band starts only when the first two
        records are ready, at edge R+6 after the refill starts at edge R. The
        set becomes active at that band start. A strobe that meets the
-       refill takes up to 18 cycles, counted as a conflict.
+       refill takes up to 17 cycles, counted as a conflict.
      - apb (a band after a commit uses the committed data) and refill (a
        strobe at each core edge from R-8 to R+9 around the refill start R,
        every band on exactly one set, 17 cycles from a strobe at R)

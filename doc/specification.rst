@@ -479,9 +479,9 @@ committed set (section 4.3) when no band is active, or at band end
 otherwise. The committed set becomes active at the first band start after
 that refill has fetched its first two records, and the old active set then
 becomes the open set. A strobe that arrives during the refill waits for it,
-which adds at most six cycles to its latency. This is the one case in
+which adds at most five cycles to its latency. This is the one case in
 which a strobe without a line-buffer conflict can take more than 12 cycles
-(at most 18). It is a conflict on the record queue, and software avoids it
+(at most 17). It is a conflict on the record queue, and software avoids it
 by committing at least 100 ns before the strobe. STATUS shows the active set
 and whether a commit is pending.
 

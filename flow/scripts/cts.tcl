@@ -308,6 +308,7 @@ foreach net [$block getNets] {
       set clocked 1
     }
   }
+  set leaf $clocked
   if {[$net getSigType] eq "CLOCK"} {
     set clocked 1
   }
@@ -315,7 +316,13 @@ foreach net [$block getNets] {
   set sinks [lsort -integer -index 0 $sinks]
   set half [expr {[llength $sinks] / 2}]
   set clone [odb::dbInst_create $block [$inst getMaster] "leaf_split_$split"]
-  lassign [[[lindex $sinks end 1] getInst] getLocation] x y
+  # A leaf's second driver stands by its sinks; an inner net's stands by the
+  # first driver, so that both halves see the same input wire.
+  if {$leaf} {
+    lassign [[[lindex $sinks end 1] getInst] getLocation] x y
+  } else {
+    lassign [$inst getLocation] x y
+  }
   $clone setLocation $x $y
   $clone setPlacementStatus PLACED
   set clone_net [odb::dbNet_create $block "leaf_split_$split"]
