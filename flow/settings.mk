@@ -53,8 +53,8 @@ PIN_CLEARANCE  := 40
 # end of the read channel that the bm_ pins face; mf_ pins face the east end
 PORT_AREA      := 60 70
 # Spine regions north to south: name, bottom and top (um, die), density
-# limit and units, sized from each unit's synthesized area (physical design,
-# section 11)
+# limit and units, sized from each unit's synthesized area (physical plan,
+# section 3.3)
 SPINE_REGIONS  := apb          1780 1870 0.60 u_apb,u_control,u_tile_store \
                   displacement 1290 1780 0.60 u_displacement \
                   issue        1041 1290 0.55 u_issue \
@@ -68,6 +68,8 @@ SIGNAL_LAYERS  := Metal2-Metal5
 # Placement
 # ----------------------------------------------------------------------------
 PLACE_DENSITY  := 0.60
+# Output of the issue stop, whose logic stands by the FIFO count register
+STOP_NET       := u_issue.issue_stop
 # Height of the serpentine stripes along which the scan chains run (um)
 SCAN_STRIPE    := 60
 TIMING_DRIVEN  := 1

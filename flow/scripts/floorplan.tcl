@@ -15,15 +15,16 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # ABC buffers
 # ----------------------------------------------------------------------------
-# The kept stop net must survive buffer removal.
-set kept_nets [get_nets -quiet *u_issue_stop*]
-if {[llength $kept_nets]} {
-  set_dont_touch $kept_nets
+# The kept stop net must survive buffer removal here and in global
+# placement, which removes buffers too. Yosys writes it as an alias of the
+# issue controller's own stop net, which is the one the netlist reader
+# keeps. place.tcl releases it.
+set kept_nets [get_nets -quiet $::env(STOP_NET)]
+if {![llength $kept_nets]} {
+  error "floorplan.tcl: no stop net $::env(STOP_NET)"
 }
+set_dont_touch $kept_nets
 remove_buffers
-if {[llength $kept_nets]} {
-  unset_dont_touch $kept_nets
-}
 
 # ----------------------------------------------------------------------------
 # Outline

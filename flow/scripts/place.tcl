@@ -7,6 +7,55 @@ load_checkpoint 3_1_global_place.odb
 set reports $::env(BUILD)/reports
 
 # ----------------------------------------------------------------------------
+# Issue stop beside the FIFO count
+# ----------------------------------------------------------------------------
+# The stop logic reads the FIFO count register with no register between
+# them (design review DR-11), so its cells stand by the count register and
+# the stop net carries the distance to the issue controller.
+set block [ord::get_db_block]
+set stop_cells {}
+set count_registers {}
+set stop_net [$block findNet $::env(STOP_NET)]
+if {$stop_net eq "NULL"} {
+  error "place.tcl: no stop net $::env(STOP_NET)"
+}
+set pending [list [$stop_net getFirstOutput]]
+while {[llength $pending]} {
+  set driver [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    dict set count_registers [$inst getName] $inst
+    continue
+  }
+  if {[dict exists $stop_cells [$inst getName]]} continue
+  dict set stop_cells [$inst getName] $inst
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      lappend pending [[$term getNet] getFirstOutput]
+    }
+  }
+}
+if {![dict size $count_registers] || [dict size $stop_cells] > 40} {
+  error "place.tcl: the stop logic has [dict size $stop_cells] cells behind [dict size $count_registers] registers"
+}
+set x 0
+set y 0
+dict for {name inst} $count_registers {
+  lassign [$inst getLocation] inst_x inst_y
+  incr x $inst_x
+  incr y $inst_y
+}
+set x [expr {$x / [dict size $count_registers]}]
+set y [expr {$y / [dict size $count_registers]}]
+dict for {name inst} $stop_cells {
+  $inst setLocation $x $y
+}
+puts "Issue stop: [dict size $stop_cells] cells moved beside [dict keys $count_registers]"
+unset_dont_touch [get_nets $::env(STOP_NET)]
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/scripts/scan_chains.tcl

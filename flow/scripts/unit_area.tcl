@@ -11,6 +11,9 @@ read_liberty -lib -overwrite -setattr liberty_cell $cell_lib
 read_liberty -lib -overwrite -setattr liberty_cell $::env(SRAM_LIB_SLOW)
 read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
+yosys proc
+memory_collect
+memory_map
 
 # Same mapping as the netlist, but each unit keeps its own module, so that
 # stat gives its area. Module boundaries stop some optimization, so the sum
