@@ -12,6 +12,9 @@ Exposure Frame Generator (efg): Design Review
 The plan was reviewed twice by reading alone, working concrete cases through
 it step by step, and nothing was run for either review. The findings of the
 first review are DR-1 to DR-10, and those of the second are R2-1 to R2-5.
+The change to the spine floorplan (physical plan, section 11) was reviewed
+the same way, against budgets and the data flow, and its findings are
+DR-11 to DR-14.
 Each finding is listed in the following table with its failing case, its
 severity, the fix and the test or run that covers it. A cover marked "not
 built yet" names a run that does not exist so far.
@@ -166,3 +169,43 @@ built yet" names a run that does not exist so far.
      - Whole values are clamped to X in [0, 2047] and Y in [B, B+31]. At an
        upper limit the edge pixel is its own second neighbor.
      - clamp (Y = B+30.5, Y = B+33.25 and X = 2047.5 against the model)
+   * - DR-11
+     - With the FIFO in an east strip, a register between the count and the
+       stop lets a 17th word meet 16 places with mf_ready low. Without one,
+       the count adds about 1 ns to the loop.
+     - serious
+     - No register between count and stop. The stop logic stands beside the
+       FIFO count register (place.tcl), and the stop net carries the
+       distance to the issue controller.
+     - The stop logic is placed beside the FIFO count register from run
+       r19, and the path from the count to the issue controller keeps
+       0.759 ns at global route (run record r17 to r19). The backpressure
+       runs compare every word with the model on the RTL, where the
+       assertion a_count_limit also holds, and in sign-off's gate-level
+       runs of the synthesized and final netlists.
+   * - DR-12
+     - Units packed north of row bank 2 put the lane-select band at 125%
+       and the issue controller at 95%, with no room for the late change.
+     - serious
+     - Five spine regions sized from each unit's synthesized area at 60%
+       (55% for the issue controller).
+     - The floorplan check measures each region's density on the placed
+       database and fails above its limit (in CI). Run r19: 26.7, 43.4,
+       50.9, 46.5 and 35.0% (physical plan, section 3.3).
+   * - DR-13
+     - The farthest read register is 1.27 to 1.64 mm from the lane select,
+       not one macro width.
+     - minor
+     - The lane select lies in the spine between the two read channels,
+       and its paths are budgeted with 1.3 to 1.6 mm of wire.
+     - worst_paths.tcl gives the worst D3 path with its length. Run r19:
+       +1.031 ns placed and +0.945 ns at global route, 1,170 um from read
+       register to lane select and 2,885 um along its cells.
+   * - DR-14
+     - A 20 um west margin leaves no rows for the ``bm_*`` port registers.
+     - minor
+     - An open area of 60 x 70 um at the west end of read channel B, in
+       front of the ``bm_*`` pins.
+     - The floorplan check fails when a blockage covers the open area in
+       front of the ``bm_*`` pins. The worst ``bm_*`` input path keeps 0.055 ns
+       at global route in run r19.

@@ -9,15 +9,19 @@ Exposure Frame Generator (efg): Physical Plan
 1. Design
 =========
 
-The floorplan follows the data flow. Bitmap data enters on the west edge and
-is written into eight line-buffer SRAMs, which stand in two columns with the
-two tile-store SRAMs above them. Every SRAM has all its pins on one long
-edge, so the macros are paired pin edge to pin edge across routing channels
-that hold their read registers. The read data leaves the channels eastward
-into the lane select network, and the mirror states leave on the east edge.
+The floorplan follows the data flow. The ten SRAMs stand in two columns
+along the west and east core edges, and the logic fills the spine between
+them. Every SRAM has all its pins on one long edge, so the macros of a
+column are paired pin edge to pin edge across channels that hold their read
+registers. Each channel is split by the spine into two halves, and both
+halves open on it. Data flows from north to south down the spine: APB and
+step ports, displacement unit, issue controller, lane select and lanes, and
+writer, packer and output FIFO. Bitmap data enters on the west edge in front
+of read channel B, and the mirror states leave on the east edge in front of
+the same channel.
 
-Every figure in this document is a plan figure. The runs will replace each
-one with the measured value.
+Sections 2 and 5 to 9 give plan figures. Sections 3, 4 and 10 give the
+floorplan as built, with the run that measured each figure.
 
 2. Outline
 ==========
@@ -50,88 +54,136 @@ The outline is fixed at RTL freeze from the measured area.
 3.1 Columns
 -----------
 
-The macros stand in two columns of 784.48 um with a 20 um gap. The west
-column of standard cells keeps the ``bm_`` pins from facing a macro and
-carries the write data north and south to both read channels. The columns are
-given in the following table (planned).
+The macro columns stand 20 um inside the west and east core edges, which
+leaves each column a 10 um halo and no rows outside it. The spine between
+the columns takes every unit but the line buffer and tile store. The columns
+are given in the following table (die coordinates, as built from run r17 on).
 
 =====================  ======================  ===============================
 Column                 x (um)                  Contents
 =====================  ======================  ===============================
-West strip             0 to 60                 bitmap writer and write buffer
-                                               at mid height
-West macro column      60 to 844.48            set0, bank_r*_c0
-Column gap             844.48 to 864.48        SRAM clock branch, spare tracks
-East macro column      864.48 to 1,648.96      set1, bank_r*_c1
-East strip             1,648.96 to 2,325.12    lane select, lanes, issue
-                                               controller, packer, FIFO, APB
+West margin            10.08 to 29.76          halo
+West macro column      29.76 to 814.24         set0, bank_r0_c0 to bank_r3_c0
+Spine                  814.24 to 1,629.12      all other units, 794.88 um
+                                               between the halos
+East macro column      1,629.12 to 2,413.60    set1, bank_r0_c1 to bank_r3_c1
+East margin            2,413.60 to 2,433.60    halo
 =====================  ======================  ===============================
 
-The east strip is 676.16 um wide. About three quarters of the cells (lane
-select 9,000, lanes 5,400, issue 5,500, packer and FIFO 1,200, APB 1,500 and
-control 800 of 31,000) fall in it, about 0.50 mm2 on 1.209 mm2, so its
-density is about 41%. The lane select sits between the mouths of the two
-read channels, with the lanes east of it and the issue controller, packer
-and FIFO at mid height by the east edge. The APB slave sits at the top under
-its pins.
+The spine width is the core width less two macro widths and two margins,
+2,423.52 - 2 x 784.48 - 2 x 20 = 814.56 um, on the site grid 814.88 um.
 
 3.2 Bands
 ---------
 
-The bands from north to south are given in the following table (planned).
-Heights of the channels and margins are set at RTL freeze. R0 places the
-pin edge south and MX places it north.
+The bands from north to south are given in the following table (as built).
+The tile row and row bank 3 touch the core edges, and the three channels
+share the rest of the height equally, less the back-to-back gap. R0 places
+the pin edge south and MX places it north.
 
-====================  ====================  ======  =========  ==============
-Band                  Contents              Orient  Height um  y (um)
-====================  ====================  ======  =========  ==============
-North margin          standard cells        --      108.24     1,679.70
-Tile row              set0, set1            R0      191.34     1,488.36
-Displacement channel  tile registers,       --      200        1,288.36
-                      displacement unit
-Row bank 0            bank_r0_c0, _c1       R0      191.34     1,097.02
-Read channel A        read registers of     --      200        897.02
+====================  =====================  ======  =========  ==========
+Band                  Contents               Orient  Height um  y (um)
+====================  =====================  ======  =========  ==========
+Tile row              set0, set1             R0      191.34     1,674.54
+Displacement channel  tile pin rows, mouths  --      296.28     1,378.26
+Row bank 0            bank_r0_c0, _c1        R0      191.34     1,186.92
+Read channel A        read registers of      --      296.28     890.64
                       row banks 0 and 1
-Row bank 1            bank_r1_c0, _c1       MX      191.34     705.68
-Back-to-back gap      hard blockage         --      15         690.68
-Row bank 2            bank_r2_c0, _c1       R0      191.34     499.34
-Read channel B        read registers of     --      200        299.34
+Row bank 1            bank_r1_c0, _c1        MX      191.34     699.30
+Back-to-back gap      hard blockage          --      16.56      682.74
+Row bank 2            bank_r2_c0, _c1        R0      191.34     491.40
+Read channel B        read registers of      --      288.72     202.68
                       row banks 2 and 3
-Row bank 3            bank_r3_c0, _c1       MX      191.34     108.00
-South margin          standard cells        --      108.00     0
-====================  ====================  ======  =========  ==============
+Row bank 3            bank_r3_c0, _c1        MX      191.34     11.34
+====================  =====================  ======  =========  ==========
 
-The y column gives the lower edge of each band. The heights add to
-5 x 191.34 + 3 x 200 + 15 + 216.24 = 1,787.94 um. The writer is centered at
-y = 698 um, halfway between the centers of the two read channels (997 and
-399 um), so its write data runs about 300 um to each. The channel mouths
-carry soft blockages so that the placer does not fill them with unrelated
-logic.
+The y column gives the lower edge of each band. Each channel half is a hard
+placement blockage except five rows (18.9 um beyond the halo) along each pin
+edge and a mouth of 150 um at its spine end. The pin rows hold the read
+registers, the SRAM ties, a diode at every SRAM input and the repair and
+hold buffers of the SRAM nets. The bitmap port registers get an open area
+of 60 x 70 um at the west end of read channel B, in front of their pins.
+
+3.3 Spine regions
+-----------------
+
+The units follow the data flow from north to south, each in a region that
+spans the spine and the channel mouths beside it. Each region is sized from
+its units' synthesized area (flow/scripts/unit_area.tcl, which keeps each
+module, so the sum of 716,302 um2 lies above the flat netlist's) with a
+growth of 1.11 for scan flops, repair and the tree (795,337 um2 of placed
+cells in run r19 over 716,302 um2), at no more than 60% density, and 55%
+for the issue controller, which keeps room for the late change. The lane
+select and lanes span from the middle of read channel A to the middle of
+read channel B, so that every read register lies one channel half from
+them. The regions are given in the following table.
+
+=============  =================  ===================  ==========  ==========  ==========  =========
+Region         y (um)             Units                Synth um2   Need um2    Area um2    Limit
+=============  =================  ===================  ==========  ==========  ==========  =========
+apb            1,780 to 1,870     APB, control, tile   25,399      46,988      71,539      60%
+                                  store
+displacement   1,290 to 1,780     displacement         219,000     405,150     472,291     60%
+issue          1,041 to 1,290     issue controller     71,100      143,493     238,725     55%
+lanes          348 to 1,041       lane select, lanes   319,560     591,186     632,852     60%
+output         10 to 348          writer, packer,      52,236      96,637      309,269     60%
+                                  FIFO
+=============  =================  ===================  ==========  ==========  ==========  =========
+
+Need is the synthesized area times 1.11 over the limit. Area is the free
+row area of the spine and the mouths within the region. The placer is not
+fenced. The floorplan check (flow/check_floorplan.tcl) measures the density
+of every region on the placed database, all cells counted, and fails above
+its limit. The measured densities stand in section 10.2.
+
+The FIFO and its count register stand at the east mouth of read channel B
+by the ``mf_*`` pins, and the stop logic stands beside the count register, with
+no register between them (design review DR-11). The stop net carries the
+distance to the issue controller.
+
+3.4 Pins
+--------
+
+The pins are placed by interface, as given in the following table. No pin
+faces a macro. The macros block Metal1 to Metal4 under them.
+
+===================================================  =====  ============================  ======
+Ports                                                Edge   Span (um)                     Layer
+===================================================  =====  ============================  ======
+``core_clk``, ``core_rst_n``, ``step_*``, ``apb_*``  north  over the spine, 864 to 1,579  Metal2
+``test_mode``, ``scan_en``, ``scan_*``               south  over the spine, 864 to 1,579  Metal2
+``bm_*``                                             west   312 to 382, channel B         Metal3
+``mf_*``                                             east   327 to 367, channel B         Metal3
+===================================================  =====  ============================  ======
 
 4. Routing channels
 ===================
 
-The track capacity of each region is given in the following table
-(planned). The pitches are those of the kit's technology LEF. Metal1, Metal3
-and Metal5 run east-west at 0.42 um, and Metal2 and Metal4 north-south at
-0.48 um. Metal1 is left to the cells and their rails, and the macros block
-Metal1 to Metal4.
+The track budget of each cut is given in the following table from the
+placed nets of run r19 (flow/scripts/track_budget.tcl, which counts the
+nets whose pin box crosses the cut). Metal3 and Metal5 run east-west at
+0.42 um and Metal2 and Metal4 north-south at 0.48 um. Tracks are those left
+after the global router's adjustments (Metal2 0.3, Metal3 0.25, Metal4 and
+Metal5 0.1). Over a macro only Metal5 is free, and its supply straps take
+2.4 um in 16.8 um.
 
-===================  ===============  ==========================  ======  ===========================  ====
-Region               Extent           Layers                      Tracks  Planned nets                 Use
-===================  ===============  ==========================  ======  ===========================  ====
-Read channel A or B  200 um, E-W      Metal3, Metal5 (476 each)   952     256 read data, 64 write      39%
-                                                                          data, 48 address and enable
-Displacement         200 um, E-W      Metal3, Metal5 (476 each)   952     12 coordinates of 37 bits    47%
-channel                                                                   (about 450)
-West strip           60 um, N-S       Metal2, Metal4 (125 each)   250     about 75 in each direction   30%
-Column gap           20 um, N-S       Metal2, Metal4 (41 each)    82      SRAM clock branch            --
-Over a macro row     191.34 um, E-W   Metal5                      455     8 straps take about 100      --
-===================  ===============  ==========================  ======  ===========================  ====
+==============================  ==============  ======================  ======  ====  ====
+Cut                             Extent          Layers                  Tracks  Nets  Use
+==============================  ==============  ======================  ======  ====  ====
+Displacement channel, a half    276 um, E-W     Metal3 493, Metal5 591  1,084   103   10%
+Read channel A, a half          276 um, E-W     Metal3 493, Metal5 591  1,084   181   17%
+Read channel B, a half          269 um, E-W     Metal3 479, Metal5 575  1,054   253   24%
+Spine, worst band edge          795 um, N-S     Metal2 1,159, Metal4    2,649   1298  49%
+                                                1,490
+Over a macro row                191 um, E-W     Metal5                  351     62    18%
+==============================  ==============  ======================  ======  ====  ====
 
-A coordinate is 15 bits of X, 9 bits of relative Y, a 12-bit threshold and
-the sign of Ay. About 350 Metal5 tracks over each macro row remain free for
-east-west buses between the west strip and the east strip.
+Read channel B carries the read data of four SRAMs, the write data, the
+bitmap port nets on its west half and the ``mf_*`` nets on its east half.
+The spine's worst cut is at the edges of read channel B, where the lane
+select gathers the read data. The global route of run r19 ended with no
+overflow and used 36.3% of Metal2, 35.2% of Metal3, 14.7% of Metal4 and
+12.3% of Metal5.
 
 5. Read registers
 =================
@@ -265,19 +317,29 @@ Placed cells                                809,447 um2 (55,313 cells),
 10.2 Floorplan
 --------------
 
-The columns start 60 um from the west core edge with a 20 um gap, as
-planned. The interior of each channel is a hard placement blockage, so that
-the logic of a unit never lies on both sides of an SRAM band. Open are five
-rows (18.9 um beyond the 10 um halo) along each pin edge and the east
-150 um of each channel. The pin rows hold the two rows of read registers
-(placed by flow/scripts/read_registers.tcl), the SRAM ties, a diode at
-every SRAM input and the repair buffers of the SRAM nets. The blockages are
-removed ahead of fill.
+Runs r08 to r16 placed the columns 60 um from the west core edge with a
+20 um gap and the logic in an east strip. That floorplan left 2,198
+global-route overflow and 2.03 ns of clock skew (run record r08 to r16).
+From run r17 the columns stand at the core's side edges and the logic in
+the spine (section 3), which the run record r17 to r19 compares with the
+east strip. The densities of the spine regions measured by the floorplan
+check on the placed database of run r19 are given in the following table.
 
-The global router treats a layer as blocked where a macro obstructs the
-layer below and the routing range ends above. TopMetal1 therefore joins the
-global router's range with no capacity, which leaves Metal5 over the SRAMs
-to it. Detailed routing ends at Metal5.
+=============  ==========  =======  =============================
+Region         Density     Limit    Unit registers inside
+=============  ==========  =======  =============================
+apb            26.7%       60%      48 of 114
+displacement   43.4%       60%      918 of 1,598
+issue          50.9%       55%      180 of 275
+lanes          46.5%       60%      555 of 995
+output         35.0%       60%      204 of 706
+=============  ==========  =======  =============================
+
+The density counts every cell in the region, since the placer is not
+fenced. The global router treats a layer as blocked where a macro
+obstructs the layer below and the routing range ends above. TopMetal1
+therefore joins the global router's range with no capacity, which leaves
+Metal5 over the SRAMs to it. Detailed routing ends at Metal5.
 
 10.3 Clock tree and scan
 ------------------------
@@ -286,7 +348,12 @@ The SRAM clock pins are kept off the tree builder and hang on branch
 buffers taken from the nearest ungated leaf path, placed where they reach
 the SRAMs 0.5 to 1.0 ns before the mean of the flops. A buffer is added
 ahead of each clock gate whose flops arrive more than 0.08 ns ahead of the
-free flops, and a leaf of more than seven sinks gets a second driver.
+free flops. A leaf of more than seven sinks gets a second driver by its far
+sinks, and an inner tree net of more than seven (the builder gives the root
+buffer of each gated branch 16) gets one beside its first driver. At
+global route in run r19 the core_clk insertion delay is 2.09 to 2.57 ns,
+the skew at the flops 0.475 ns and at the port registers 0.205 ns, and the
+SRAM clock pins lead by 0.58 to 0.92 ns.
 
 The chains follow a serpentine of 60 um stripes, 682 or 683 flops each. The
 APB flops lead chain 0, followed by the lockup latch. Each ``scan_out`` is

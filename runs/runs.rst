@@ -7,16 +7,19 @@ Run table
 ============
 
 Every run below was made from a committed state of this repository with
-four threads. Setup figures are at the slow corner (1.08 V, 125 C) with
-ideal clocks, 0.26 ns uncertainty, 5% derates and placement-estimated
-parasitics, except r07, which uses propagated clocks and global-route
-parasitics. Hold is not repaired before the clock tree, so the hold column
-of the placed runs only shows the raw figure. From r08 setup and hold are the worst of the slow and fast corners,
-and the overflow column of r11 to r15 gives a global route without
-congestion iterations. Runs r08 to r16 are recorded in
-r08_first_full_pass.rst. The r16 row gives sign-off's figures on the
-routed database (setup at slow with scan_en held, hold at slow, the
-router's own violation count) and the final instance count without fill.
+four threads (eight for detailed routing from r17). Setup figures are at
+the slow corner (1.08 V, 125 C) with ideal clocks, 0.26 ns uncertainty, 5%
+derates and placement-estimated parasitics, except r07, which uses
+propagated clocks and global-route parasitics. Hold is not repaired before
+the clock tree, so the hold column of the placed runs only shows the raw
+figure. From r08 setup and hold are the worst of the slow and fast
+corners, and the overflow column of r11 to r15 gives a global route
+without congestion iterations. Runs r08 to r16 are recorded in
+r08_first_full_pass.rst and runs r17 to r19 in r17_spine_floorplan.rst.
+The r16 row gives sign-off's figures on the routed database (setup at slow
+with scan_en held, hold at slow, the router's own violation count) and the
+final instance count without fill. Rows at stage grt give global-route
+parasitics after repair, with the placed cell area and count.
 
 ===  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
 Run  Change                                      Stage      WNS ns   TNS ns     Hold ns   Overflow  DRC    Cell area     Cells
@@ -38,6 +41,10 @@ r13  Pin rows 19 um, longer legalizer reach      cts        -0.886   -1.822     
 r14  Scan chains ordered by stripe               cts        -2.091   -7.230     +0.037    --        --     809,447 um2   55,313
 r15  Design repair after the tree                cts        -0.201   -0.229     +0.019    22,631    --     809,447 um2   55,313
 r16  Metal5 over the SRAMs open to global route  signoff    -4.019   -260.1     -0.976    2,198     1,801  --            58,394
+r17  Spine floorplan, repair at global route     grt        -0.243   -1.245     +0.080    0         --     800,764 um2   55,162
+r18  Register arrays by word, two repair         grt        -0.063   -0.126     +0.080    0         --     795,248 um2   54,769
+     rounds, inner clock nets split
+r19  Issue stop beside the FIFO count            grt        -0.048   -0.062     +0.080    0         --     795,337 um2   54,866
 ===  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
 
 The cell count of r01 is the 8-lane count of a generic Yosys synthesis
