@@ -29,7 +29,7 @@ LOG           = $(BUILD)/logs
 REPORTS       = $(BUILD)/reports
 TIME          = /usr/bin/env time -f "%e s, %M kB" -o $(LOG)/$(1).time
 
-.PHONY: unit-area run-klayout signoff signoff-run check-final xcheck-synth run-script synth floorplan pdn global_place place cts global_route route ci-flow ci-checks early check-floorplan test clean FORCE
+.PHONY: handoff unit-area run-klayout signoff signoff-run check-final xcheck-synth run-script synth floorplan pdn global_place place cts global_route route ci-flow ci-checks early check-floorplan test clean FORCE
 
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_1_floorplan.odb
@@ -156,6 +156,20 @@ $(BUILD)/views/efg_%.lib: $(BUILD)/6_final.odb $(BUILD)/hash/views
 unit-area: $(BUILD)/1_synth.v
 	yosys -c $(SCRIPTS)/unit_area.tcl > $(LOG)/unit_area.log 2>&1 || (tail -20 $(LOG)/unit_area.log; exit 1)
 	@grep -A3 "^=== " $(REPORTS)/unit_area.txt | grep -E "^===|Chip area" || true
+
+# Resolved constraints of each mode, for integration
+$(BUILD)/views/efg_func.sdc $(BUILD)/views/efg_shift.sdc: $(BUILD)/views/efg_%.sdc: \
+    $(BUILD)/6_final.odb constraints/efg_%.sdc $(SCRIPTS)/mode_sdc.tcl
+	@mkdir -p $(BUILD)/views
+	env MODE=$* $(OPENROAD) $(SCRIPTS)/mode_sdc.tcl > $(LOG)/mode_sdc_$*.log 2>&1 \
+	  || (tail -20 $(LOG)/mode_sdc_$*.log; exit 1)
+
+# Hand-off folder of a revision: GDS, LEF, Liberty and SPEF per corner,
+# netlists and SDC per mode, with a manifest naming the run and commit
+REVISION ?= $(DESIGN)
+RUN_NAME ?= $(REVISION)
+handoff: gds views $(BUILD)/views/efg_func.sdc $(BUILD)/views/efg_shift.sdc
+	RUN_NAME=$(RUN_NAME) python3 $(SCRIPTS)/manifest.py $(BUILD) $(REVISION) build/handoff/$(REVISION)
 
 # ----------------------------------------------------------------------------
 # Checks
