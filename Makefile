@@ -22,6 +22,7 @@ export CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_SINKS CTS_LEAF_DIAMETER
 export GATE_BALANCE_BUFFER GATE_BALANCE_TOLERANCE CTS_OPTIONS CTS_BUFFER_DISTANCE SRAM_CLOCK_LEAD_MIN SRAM_CLOCK_LEAD_MAX SRAM_BRANCH_DELAY
 export SRAM_BRANCH_BUFFER SRAM_BRANCH_SLOWER HOLD_MARGIN SETUP_MARGIN GRT_HOLD_MARGIN GRT_REPAIR_ROUNDS ROUTE_ADJUSTMENT GRT_LAYERS GRT_ITERATIONS
 export DPL_DISPLACEMENT STOP_NET SCAN_STRIPE ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ITERATIONS FILL_CELLS ROUTE_THREADS RCX_RULES
+export KIT_RCX_RULES CUT_RESISTANCE MAX_FANOUT PORT_BUFFER ROUTED_SLEW_MARGIN ROUTED_CAP_MARGIN
 export TMPDIR := /tmp
 
 OPENROAD     := openroad -no_init -exit
@@ -29,7 +30,7 @@ LOG           = $(BUILD)/logs
 REPORTS       = $(BUILD)/reports
 TIME          = /usr/bin/env time -f "%e s, %M kB" -o $(LOG)/$(1).time
 
-.PHONY: handoff unit-area run-klayout signoff signoff-run check-final xcheck-synth run-script synth floorplan pdn global_place place cts global_route route ci-flow ci-checks early check-floorplan test clean FORCE
+.PHONY: handoff unit-area run-klayout signoff signoff-run check-final xcheck-synth run-script synth floorplan pdn global_place place cts global_route route route_repair ci-flow ci-checks early check-floorplan test clean FORCE
 
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_1_floorplan.odb
@@ -39,6 +40,7 @@ place:        $(BUILD)/3_2_place.odb
 cts:          $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_grt.odb
 route:        $(BUILD)/5_2_route.odb
+route_repair: $(BUILD)/5_3_repair.odb
 final:        $(BUILD)/6_final.odb
 gds:          $(BUILD)/6_final.gds
 views:        $(BUILD)/views/efg_slow.lib $(BUILD)/views/efg_typ.lib $(BUILD)/views/efg_fast.lib \
@@ -82,6 +84,12 @@ $(BUILD)/hash/global_route: FORCE
 
 $(BUILD)/hash/route: FORCE
 	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route.tcl $(SCRIPTS)/clock_report.tcl)
+
+$(BUILD)/hash/extract: FORCE
+	$(call hash,$@,$(SETTINGS) $(SCRIPTS)/extract.tcl)
+
+$(BUILD)/hash/route_repair: FORCE
+	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/clock_report.tcl)
 
 $(BUILD)/hash/final: FORCE
 	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/final.tcl)
@@ -133,7 +141,16 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/hash/route
 	  || (tail -20 $(LOG)/route.log; exit 1)
 	@cat $(REPORTS)/route_clock.txt
 
-$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(BUILD)/hash/final
+$(BUILD)/5_2_route_kit.spef: $(BUILD)/5_2_route.odb $(BUILD)/hash/extract
+	$(call TIME,extract) $(OPENROAD) $(SCRIPTS)/extract.tcl > $(LOG)/extract.log 2>&1 \
+	  || (tail -20 $(LOG)/extract.log; exit 1)
+
+$(BUILD)/5_3_repair.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_kit.spef $(BUILD)/hash/route_repair
+	$(call TIME,route_repair) $(OPENROAD) $(SCRIPTS)/route_repair.tcl > $(LOG)/route_repair.log 2>&1 \
+	  || (tail -20 $(LOG)/route_repair.log; exit 1)
+	@cat $(REPORTS)/route_repair_before.txt $(REPORTS)/route_repair_after.txt
+
+$(BUILD)/6_final.odb: $(BUILD)/5_3_repair.odb $(BUILD)/hash/final
 	$(call TIME,final) $(OPENROAD) $(SCRIPTS)/final.tcl > $(LOG)/final.log 2>&1 \
 	  || (tail -20 $(LOG)/final.log; exit 1)
 
@@ -183,7 +200,7 @@ check-floorplan: $(BUILD)/3_2_place.odb
 
 # The same targets on the final database, with the routed clock tree
 check-final: $(BUILD)/6_final.odb
-	set -o pipefail; CHECK_DB=$(BUILD)/6_final.odb CLOCK_REPORT=$(REPORTS)/route_clock.txt \
+	set -o pipefail; CHECK_DB=$(BUILD)/6_final.odb CLOCK_REPORT=$(REPORTS)/route_repair_clock.txt \
 	  $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl | tee $(REPORTS)/check_final.txt
 
 early: $(BUILD)/3_1_global_place.odb
@@ -230,7 +247,7 @@ signoff/feed_points.toml: $(BUILD)/6_final.odb
 	FEED_DB=$< FEED_TOML=$@ $(OPENROAD) $(SCRIPTS)/feed_points.tcl > $(LOG)/feed_points.log 2>&1
 
 signoff-run: $(BUILD)/6_final.gds signoff/feed_points.toml
-	signoff run signoff/efg.toml -j $(THREADS) --out build/signoff/efg
+	signoff run signoff/efg.toml -j $(THREADS) --record --out build/signoff/efg
 
 clean:
 	rm -rf $(BUILD)

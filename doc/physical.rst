@@ -314,6 +314,12 @@ Placed cells                                809,447 um2 (55,313 cells),
                                             51.3% with the SRAMs
 ==========================================  ===================================
 
+From run r17 the flow takes the outline from its settings (CORE_WIDTH,
+CORE_HEIGHT, CORE_MARGIN) instead of deriving it from each synthesis. The
+die is 2,443.68 x 1,879.92 um as declared. The rows snap to the 3.78 um row
+grid from the die origin, so they start at 11.34 um and the core keeps 491
+of the 492 rows of the declared height (1,855.98 um).
+
 10.2 Floorplan
 --------------
 

@@ -27,6 +27,12 @@ The lane count is a parameter, accepted from 8 to 16 where it divides
 1,920. It is 8 in this implementation, the value whose first synthesis
 came nearest the planned 31,000 cells (27,363 cells at 8 lanes, 35,853 at
 10 and 40,405 at 12). A row then takes 240 cycles without conflicts.
+Those counts come from a generic synthesis. The flow's synthesis, which
+maps for delay, gives 40,818 cells at 8 lanes without its buffers (5,462
+flip-flops), and scan, the clock tree, repair, hold cells and antenna
+diodes bring the routed block to about 58,000 instances without fill. This
+is the corrected planned size at 8 lanes, which the as-built count is
+measured against.
 
 1.1 Parameters
 --------------

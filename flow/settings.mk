@@ -119,5 +119,16 @@ ANTENNA_MARGIN      := 30
 ANTENNA_ITERATIONS  := 3
 FILL_CELLS          := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 ROUTE_THREADS       := 8
-# Extraction rules of the router's own flow, until sign-off extracts
+# Extraction rules of the router's own flow, for the route stage's report
 RCX_RULES           := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Repair on the routed wires
+# ----------------------------------------------------------------------------
+# The kit's extraction rules and cut resistances (ohm), as sign-off extracts
+KIT_RCX_RULES       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+CUT_RESISTANCE      := Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+MAX_FANOUT          := 8
+PORT_BUFFER         := sg13g2_buf_4
+ROUTED_SLEW_MARGIN  := 20
+ROUTED_CAP_MARGIN   := 20
