@@ -2,6 +2,7 @@
 # Makefile : build flow of the efg block
 # ============================================================================
 include flow/settings.mk
+include eco/eco.mk
 
 SHELL        := /bin/bash
 FLOW_DIR     := flow
@@ -30,7 +31,7 @@ LOG           = $(BUILD)/logs
 REPORTS       = $(BUILD)/reports
 TIME          = /usr/bin/env time -f "%e s, %M kB" -o $(LOG)/$(1).time
 
-.PHONY: handoff unit-area run-klayout signoff signoff-run check-final xcheck-synth run-script synth floorplan pdn global_place place cts global_route route route_repair ci-flow ci-checks early check-floorplan test clean FORCE
+.PHONY: eco-synth eco-views eco-signoff-run handoff unit-area run-klayout signoff signoff-run check-final xcheck-synth run-script synth floorplan pdn global_place place cts global_route route route_repair ci-flow ci-checks early check-floorplan test clean FORCE
 
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_1_floorplan.odb
@@ -235,7 +236,8 @@ test:
 # ----------------------------------------------------------------------------
 # Every step runs even when an earlier one fails, and the target fails at the
 # end if any did, so that one run shows every miss.
-SIGNOFF_STEPS := gds views check-final gate-sims-6_final signoff-run
+SIGNOFF_STEPS := gds views check-final gate-sims-6_final signoff-run \
+                 eco-copy eco-synth eco eco-gate-sims eco-views eco-signoff-run
 
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
@@ -260,3 +262,33 @@ run-script:
 
 run-klayout:
 	klayout -zz -r $(SCRIPT)
+
+include flow/eco_flow.mk
+
+# ----------------------------------------------------------------------------
+# Late change
+# ----------------------------------------------------------------------------
+# The patched RTL is synthesized whole for sign-off's reference netlist; the
+# database is the base's with only the stop logic replaced (eco_flow.mk).
+eco-synth: $(BUILD_ECO)/1_synth.v
+
+$(BUILD_ECO)/1_synth.v: $(ECO_RTL_FILES) $(SCRIPTS)/synth.tcl $(SCRIPTS)/abc.script
+	@mkdir -p $(BUILD_ECO)/logs $(BUILD_ECO)/reports
+	env BUILD=$(BUILD_ECO) RTL_FILES="$(ECO_RTL_FILES)" yosys -c $(SCRIPTS)/synth.tcl \
+	  > $(BUILD_ECO)/logs/synth.log 2>&1 || (tail -20 $(BUILD_ECO)/logs/synth.log; exit 1)
+	@cat $(BUILD_ECO)/reports/synth_cells.txt
+
+# GDS, views and resolved SDC of the revision, by the base's scripts
+eco-views: $(BUILD_ECO)/6_final.odb
+	BUILD=$(BUILD_ECO) klayout -zz -r $(SCRIPTS)/gds.py > $(ECO_LOG)/gds.log 2>&1 \
+	  || (tail -20 $(ECO_LOG)/gds.log; exit 1)
+	for corner in slow typ fast; do \
+	  env BUILD=$(BUILD_ECO) CORNER=$$corner $(OPENROAD) $(SCRIPTS)/views.tcl > $(ECO_LOG)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_LOG)/views_$$corner.log; exit 1; }; done
+	for mode in func shift; do \
+	  env BUILD=$(BUILD_ECO) MODE=$$mode $(OPENROAD) $(SCRIPTS)/mode_sdc.tcl > $(ECO_LOG)/mode_sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(ECO_LOG)/mode_sdc_$$mode.log; exit 1; }; done
+	RUN_NAME=$(RUN_NAME)_eco python3 $(SCRIPTS)/manifest.py $(BUILD_ECO) efg_eco build/handoff/efg_eco
+
+eco-signoff-run: $(BUILD_ECO)/6_final.odb
+	signoff run signoff/efg_eco.toml -j $(THREADS) --record --out build/signoff/efg_eco
