@@ -70,13 +70,13 @@ set_output_delay {*}$apb_outside -min 0.0  $apb_outputs
 # Clock domain crossings
 # ----------------------------------------------------------------------------
 # While shifting, every scan flop takes its scan input, so data that crosses
-# from apb_pclk to core_clk reaches no D pin it could load. Those paths are
-# not timed. The chain itself crosses through the lockup latch into a SCD
-# pin and stays timed.
+# from apb_pclk to core_clk reaches no D pin it could load. Those paths keep
+# the shift period as their bound, and their hold is not checked. The chain
+# itself crosses through the lockup latch into a SCD pin and stays timed.
 set core_d_pins {}
 foreach pin [all_registers -clock core_clk -edge_triggered -data_pins] {
   if {[get_property $pin lib_pin_name] eq "D"} {
     lappend core_d_pins $pin
   }
 }
-set_false_path -from [get_clocks apb_pclk] -to $core_d_pins
+set_false_path -hold -from [get_clocks apb_pclk] -to $core_d_pins

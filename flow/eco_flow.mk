@@ -24,10 +24,10 @@ ECO_DRT_ITERATIONS := 4
 
 export ECO_MODULE ECO_MAX_CHANGES ECO_WINDOW ECO_DRT_ITERATIONS
 
-# final.tcl reads the last routed checkpoint of its build folder, so the
-# change is written under that name and final.tcl serves both revisions.
-ECO_ROUTED         := $(shell sed -n 's|^read_db $$build/\(.*\)$$|\1|p' $(SCRIPTS)/final.tcl)
-$(if $(ECO_ROUTED),,$(error eco_flow.mk: no checkpoint read by $(SCRIPTS)/final.tcl))
+# final.tcl reads the checkpoint that FINAL_SOURCE names, so the change is
+# written under that name and final.tcl serves both revisions.
+ECO_ROUTED         := $(FINAL_SOURCE)
+$(if $(ECO_ROUTED),,$(error eco_flow.mk: FINAL_SOURCE is empty))
 
 ECO_LOG            := $(BUILD_ECO)/logs
 ECO_TIME            = /usr/bin/env time -f "%e s, %M kB" -o $(ECO_LOG)/$(1).time

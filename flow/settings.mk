@@ -132,3 +132,7 @@ MAX_FANOUT          := 8
 PORT_BUFFER         := sg13g2_buf_4
 ROUTED_SLEW_MARGIN  := 20
 ROUTED_CAP_MARGIN   := 20
+# Checkpoint that the final database is written from. The repair stage on
+# the routed wires (5_3_repair.odb) stalled in detailed routing in run r19b
+# and is not yet in the chain.
+FINAL_SOURCE        := 5_2_route.odb

@@ -4,7 +4,7 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 
 set build $::env(BUILD)
-read_db $build/5_3_repair.odb
+read_db $build/$::env(FINAL_SOURCE)
 
 # ----------------------------------------------------------------------------
 # Names
