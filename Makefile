@@ -200,8 +200,9 @@ check-floorplan: $(BUILD)/3_2_place.odb
 	CHECK_DB=$(BUILD)/3_2_place.odb $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl
 
 # The same targets on the final database, with the routed clock tree
+FINAL_CLOCK_REPORT := $(if $(filter 5_2_route.odb,$(FINAL_SOURCE)),route_clock.txt,route_repair_clock.txt)
 check-final: $(BUILD)/6_final.odb
-	set -o pipefail; CHECK_DB=$(BUILD)/6_final.odb CLOCK_REPORT=$(REPORTS)/route_repair_clock.txt \
+	set -o pipefail; CHECK_DB=$(BUILD)/6_final.odb CLOCK_REPORT=$(REPORTS)/$(FINAL_CLOCK_REPORT) \
 	  $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl | tee $(REPORTS)/check_final.txt
 
 early: $(BUILD)/3_1_global_place.odb

@@ -216,7 +216,10 @@ foreach {name bottom top limit units} $::env(SPINE_REGIONS) {
   set density [expr {$free > 0 ? $used / $free : 1.0}]
   puts [format "region %-13s %7.1f to %7.1f um  density %5.1f%% (limit %.0f%%)  %d of %d registers inside" \
     $name $bottom $top [expr {100.0 * $density}] [expr {100.0 * $limit}] $inside $registers]
-  if {$density > $limit} {
+  # The limits size the regions for placement (design review DR-12). The
+  # tree, hold and antenna cells come later, so the routed database only
+  # reports its densities.
+  if {$density > $limit && !$routed} {
     lappend problems [format "region %s is at %.1f%%, over %.0f%%" $name [expr {100.0 * $density}] [expr {100.0 * $limit}]]
   }
 }

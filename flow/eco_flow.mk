@@ -18,9 +18,9 @@ ECO_MODULE         := efg_issue_stop
 ECO_MAX_CHANGES    ?= 200
 # Half width (um) of the square around the old logic that is cleared of fill
 ECO_WINDOW         := 15
-# Last detailed-route pass: passes 0 to 2 route the changed nets, 3 and 4
-# repair their markers
-ECO_DRT_ITERATIONS := 4
+# Detailed-route passes: the router's default, so that it runs until the
+# die is clean (a cap of 4 left 16 markers on the base of run r19)
+ECO_DRT_ITERATIONS := 64
 
 export ECO_MODULE ECO_MAX_CHANGES ECO_WINDOW ECO_DRT_ITERATIONS
 
