@@ -182,7 +182,9 @@ built yet" names a run that does not exist so far.
        0.759 ns at global route (run record r17 to r19). The backpressure
        runs compare every word with the model on the RTL, where the
        assertion a_count_limit also holds, and in sign-off's gate-level
-       runs of the synthesized and final netlists.
+       runs of the synthesized and final netlists (gatesim 24 of 24, run
+       r19). The ``mf_*`` port paths meet their budgets at slow on sign-off's
+       extraction (worst +0.39 ns, mf_ready into fifo_count, run r19).
    * - DR-12
      - Units packed north of row bank 2 put the lane-select band at 125%
        and the issue controller at 95%, with no room for the late change.
@@ -208,4 +210,5 @@ built yet" names a run that does not exist so far.
        front of the ``bm_*`` pins.
      - The floorplan check fails when a blockage covers the open area in
        front of the ``bm_*`` pins. The worst ``bm_*`` input path keeps 0.055 ns
-       at global route in run r19.
+       at global route in run r19, and the ``bm_*`` port paths meet their
+       budgets at slow on sign-off's extraction (run r19).

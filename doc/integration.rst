@@ -17,8 +17,7 @@ mirror states on its east edge to the mirror formatter. Its step and APB
 interfaces enter on the north edge and its scan ports on the south edge.
 
 Two revisions are delivered with the same outline, pins, macros and clock
-tree (section 7). Figures marked planned come from the floorplan plan and
-will be replaced by those of the first placement.
+tree (section 7). Every figure below names the run it comes from.
 
 2. Outline and pins
 ===================
@@ -26,62 +25,66 @@ will be replaced by those of the first placement.
 2.1 Outline
 -----------
 
-The block is a rectangle, 1.3:1 wide, at 52% utilization. The sizes are
-given in the following table.
+The block is a rectangle of 2,443.68 x 1,879.92 um, as declared at RTL
+freeze. The sizes are given in the following table.
 
-=====================  =========================  ========
-Item                   Size                       Status
-=====================  =========================  ========
-Core                   2,325.12 x 1,787.94 um     planned
-Die (outline)          2,335.12 x 1,797.94 um     planned
-Signal layers          Metal1 to Metal5           fixed
-Block supply layer     TopMetal1                  fixed
-Free for the chip      TopMetal2 over the block   fixed
-=====================  =========================  ========
+=====================  ============================================
+Item                   Size
+=====================  ============================================
+Die (outline)          2,443.68 x 1,879.92 um
+Core                   2,423.52 um wide, rows from y = 11.34 to
+                       1,867.32 um (491 rows of 3.78 um)
+Signal layers          Metal1 to Metal5
+Block supply layer     TopMetal1
+Free for the chip      TopMetal2 over the whole block
+=====================  ============================================
 
-The outline is fixed at RTL freeze from the measured area and is frozen for
-the late change.
+The rows snap to the 3.78 um row grid from the die origin, so the core
+keeps 491 of the 492 rows of the declared 1,859.76 um. The SRAMs stand in
+two columns along the west and east edges, with the logic in the spine
+between them (physical plan, section 3).
 
 2.2 Pins by edge
 ----------------
 
-Every pin lies in front of standard cells and never faces a macro, because
-the macros block Metal1 to Metal4. The pins are given by edge in the
-following table. Positions are measured from the south-west core corner.
+No pin faces a macro, because the macros block Metal1 to Metal4. The pins
+are given by edge in the following table (run r19). Positions are die
+coordinates of the pin centers.
 
 =====  ===================================================  =====  =================================
-Edge   Ports                                                Pins   Position (planned)
+Edge   Ports                                                Pins   Position and layer
 =====  ===================================================  =====  =================================
-West   bm_tdata, bm_tvalid, bm_tready, bm_tlast, bm_tuser   36     centered at y = 698 um, Metal3
-East   mf_valid, mf_ready, mf_states, mf_row_end,           16     centered at y = 894 um, Metal3
-       mf_band_end
-North  step_strobe, step_index, core_clk, core_rst_n,       106    x = 1,649 to 2,325 um, Metal4
+North  core_clk, core_rst_n, step_strobe, step_index,       106    x = 1,376.6 to 1,578.2 um, Metal2
        apb_pclk, apb_presetn and every other ``apb_`` port
-South  test_mode, scan_en, scan_in, scan_out                18     x = 1,649 to 2,325 um, Metal4
+South  test_mode, scan_en, scan_in, scan_out                18     x = 1,211.5 to 1,244.2 um, Metal2
+West   bm_tdata, bm_tvalid, bm_tready, bm_tlast, bm_tuser   36     y = 322.6 to 381.4 um, Metal3
+East   mf_valid, mf_ready, mf_states, mf_row_end,           12     y = 347.8 to 366.2 um, Metal3
+       mf_band_end
 =====  ===================================================  =====  =================================
 
-On the north edge the step pins lie to the west, the clock and reset pins
-next and the APB pins to the east.
+On the north edge the clock and reset pins lie to the west, then the step
+pins and the APB pins to the east. The ``bm_*`` pins face the west end of
+read channel B, where their port registers stand, and the ``mf_*`` pins
+face its east end, by the output FIFO. Every port has a buffer of its own
+next to its pin (sg13g2_buf_4).
 
 3. Supplies
 ===========
 
-The block has one supply pair, VDD and VSS, at 1.2 V nominal. Both are
-pins on TopMetal1 straps that run north-south over the whole core. The SRAM
-array supply (VDDARRAY!) is joined to VDD inside the block. TopMetal2 belongs
-to the chip. The chip feeds each TopMetal1 strap at its north and south
-ends through TopMetal2, and sign-off uses those strap ends as the sources.
+The block has one supply pair, VDD and VSS, at 1.2 V nominal. Both are pins
+on TopMetal1 straps, 4.92 um wide at a pitch of 49.2 um, that run
+north-south over the whole core (49 VDD and 50 VSS straps). The SRAM array
+supply (VDDARRAY!) is joined to VDD inside the block. TopMetal2 belongs to
+the chip, which feeds each TopMetal1 strap at its north and south ends. The
+feed points are listed in signoff/feed_points.toml, written from the final
+database by flow/scripts/feed_points.tcl, and sign-off uses them as the
+sources of its drop analysis.
 
-Static IR drop is budgeted at 3% per rail for the block. In a hierarchy the
-limit is shared between the levels, because their drops add. The block
-takes the 3% that its requirement states, so the chip must keep its own
-share of its grid, from the pads to the strap ends, small enough that the
-sum meets the chip's budget.
-
-The planned supply load is about 130 mW at the typical corner. The SRAMs
-take about 65 mW at their peak access rate (six line-buffer reads, one write
-and one tile read each cycle, from the typical Liberty), and the logic is
-given the same again until the workload run supplies its activity.
+The requirement of 3% static drop per rail is shared between the chip and
+the block, because their drops add. The block's own drop from the strap
+ends to its cells is given in section 8 with the run that measured it. The
+chip's grid, from its pads to the strap ends, must keep its own drop within
+the rest of the 3%, with all four instances drawing from it at once.
 
 4. Clocks, resets and test
 ==========================
@@ -98,21 +101,28 @@ apb_presetn   APB reset          active low, at least 100 ns
 test_mode     test select        static, 1 in scan shift only
 ============  =================  ============================================
 
-Both resets are asserted asynchronously and released through synchronizers
-inside the block, so the chip needs no release timing. They can be asserted
-and released in any order. The four instances can share resets.
+Both resets are asserted asynchronously and released through two-flop
+synchronizers inside the block, so the chip needs no release timing. They
+can be asserted and released in any order, and each must last at least
+100 ns (five ``apb_pclk`` and more than eleven ``core_clk`` cycles). The
+four instances can share resets.
 
-In scan shift both clock ports carry the 25 MHz scan clock, with
-``test_mode`` and ``scan_en`` high. The block has eight scan chains on
-``scan_in[7:0]`` and ``scan_out[7:0]``. Their lengths come from the runs.
+In scan shift both clock ports carry the 25 MHz scan clock in phase, with
+``test_mode`` and ``scan_en`` high and both resets held high. The block has
+eight scan chains of 682 or 683 flops on ``scan_in[7:0]`` and
+``scan_out[7:0]``. Chain 0 starts with the APB flops and passes to the
+core flops through one lockup latch (``scan_lockup_0``, sg13g2_dllrq_1,
+transparent while ``apb_pclk`` is low). Each ``scan_out`` is held low while
+``scan_en`` is low. The chain order is in reports/scan_chains.txt of each
+build.
 
 5. Timing at the ports
 ======================
 
 The block's port budgets count from the mean clock arrival at its port
-registers. The chip's path from or to each port must therefore fit in the
-external delay of the following table, measured against the block's clock
-insertion delay as given in its Liberty models.
+registers, which the Liberty models carry as the clock's insertion delay.
+The chip's path from or to each port must fit in the external delay of the
+following table.
 
 ===========================  ==========  ==================  ===========
 Interface                    Clock       Chip share          Block share
@@ -125,47 +135,50 @@ Interface                    Clock       Chip share          Block share
 
 Every block input is timed with an sg13g2_buf_4 driver and every output with
 a 15 fF load. A heavier load or a weaker driver at the chip level must be
-timed again at the top.
+timed again at the top. The clock latency at the port registers is given in
+section 8.
 
 6. Hand-off views
 =================
 
-The views delivered for each revision are given in the following table.
-``make gds views final`` builds all of them from the block's own checkout,
-into build/efg/ and build/efg/views/.
+``make handoff`` builds the views of the base revision into
+build/handoff/efg/, and ``make handoff BUILD=build/efg_eco REVISION=efg_eco``
+those of the late change into build/handoff/efg_eco/. Each folder has a
+MANIFEST naming the run, the commit and a digest of each file. The views
+are given in the following table.
 
-========================  ==========================  =================================
-View                      Contents                    Per
-========================  ==========================  =================================
-6_final.gds               full layout, SRAMs merged   revision
-efg.lef                   abstract with pins,         revision
-                          obstructions and straps
-efg_CORNER.lib            timing model of the block   corner: slow (1.08 V, 125 C),
-                                                      typ (1.2 V, 25 C) and fast
-                                                      (1.32 V, cells at -40 C and
-                                                      SRAMs at -55 C, as the kit
-                                                      provides them)
-6_final.v, 6_final_pg.v   gate-level Verilog, the     revision
-                          second with supplies
-efg_CORNER.spef           parasitics of the routed    corner
-                          block
-efg.sdc                   constraints of ``func``     revision
-constraints/              constraints of ``func``     mode
-                          and ``shift`` as written
-========================  ==========================  =================================
+========================  ========================================  ==============================
+View                      Made by                                   Per
+========================  ========================================  ==============================
+REVISION.gds              gds.py, from the final database with the  revision
+                          SRAM layouts merged
+REVISION.lef              write_abstract_lef in the typical         revision
+                          session
+REVISION_CORNER.lib       write_timing_model, one session per       corner: slow (1.08 V, 125 C),
+                          corner with only its libraries, from the  typ (1.2 V, 25 C), fast (1.32
+                          func SDC without its driving cells        V, cells at -40 C, SRAMs at
+                                                                    -55 C)
+REVISION.v, _pg.v         final.tcl, without and with supplies      revision
+REVISION_CORNER.spef      the router's extraction rules, one model  corner
+                          for all corners
+REVISION_MODE.sdc         mode_sdc.tcl, the project's SDC with its  mode: func, shift
+                          port budgets resolved
+========================  ========================================  ==============================
 
-Each Liberty model comes from a session that reads only its corner, so that
-no corner's model carries another's delays. The extraction rules hold one
-model, so the three SPEF files have the same wire parasitics. The views of
-the first full pass (run r16) exist, but that database is not signed off
-(see the README).
+Sign-off judges the GDS, the final netlist and database, and the block's
+own timing at each corner with its own extraction. It does not judge the
+Liberty models against the layout, the LEF abstract, the SPEF files written
+for the chip, or the resolved SDC. Those views were checked only as far as
+views.tcl does (every port in the model, setup and hold arcs present,
+TopMetal1 supply pins in the LEF). The extraction rules hold one model, so
+the three SPEF files carry the same wire parasitics.
 
 7. Revisions
 ============
 
 The two revisions are given in the following table. The late change waits
-for approval of the formatter's revised arbitration, so both are signed off
-and delivered, and the chip takes one of them.
+for approval of the formatter's revised arbitration, so both are delivered
+and the chip takes one of them.
 
 ===========  ===========  ====================================================
 Revision     Sign-off     Difference at the ports
@@ -176,7 +189,50 @@ Late change  efg_eco      issue stops below six free entries and resumes only
                           at eight
 ===========  ===========  ====================================================
 
-The late change is made on the routed base database. Its outline, pins,
-macros and clock tree are those of the base revision, and at most 200
-instances are added or moved, so the LEF is the same for both. Only the
-timing of words under backpressure on the ``mf_`` port differs.
+The late change is made by flow/scripts/eco.tcl on the routed base
+database. Its outline, pins, macros and clock tree are those of the base,
+and at most 200 instances are added or moved, so the LEF is the same for
+both. Only the timing of words under backpressure on the ``mf_*`` port
+differs. The revisions are told apart by the MANIFEST of their hand-off
+folder, and in the netlist by the flop ``u_issue.u_issue_stop.stopped_reg``,
+which only the late change has.
+
+8. Measured figures
+===================
+
+The figures that the chip needs are given in the following table, from the
+sign-off run of the base revision on run r19. The late change keeps the
+base's clock tree, pins and grid, and its figures stand in the README.
+
+==========================================  ==================================
+Figure                                      Value (run r19)
+==========================================  ==================================
+core_clk latency at its registers (mean)    1.931 ns slow, 1.206 ns typical,
+                                            0.799 ns fast
+apb_pclk latency at its registers (mean)    0.968 ns slow, 0.621 ns typical,
+                                            0.420 ns fast
+Skew at the port registers                  0.140 ns
+Clock slew                                  101 ps
+Static drop inside the block                0.134% (1.6 mV) on the worse
+                                            rail, from the strap ends
+Share of the 3% left to the chip's grid     2.866%
+Power on the workload at typical            49.1 mW
+==========================================  ==================================
+
+The block is not signed off (see the README): setup misses by 1.835 ns at
+slow inside the lane select, hold by up to 0.118 ns on two SRAM write-data
+pins, and 115 ports have no buffer of their own. Every port path meets its
+budget at slow on sign-off's extraction (worst +0.39 ns setup on
+``mf_ready`` and +0.04 ns hold on the ``bm_*`` inputs).
+
+9. Not checked
+==============
+
+The following were not checked by any run of this project: the Liberty
+models and the LEF abstract against the layout, the hand-off SPEF files
+(written with the router's extraction rules, while sign-off extracts with
+the kit's), the resolved SDC of each mode against the project's SDC, flat
+timing of the block inside the chip, and the block's drop with the
+currents of the other three instances on the chip's grid. The antenna
+rule is broken on three nets of the base (four of the late change), and
+the kit's stricter antenna deck of the closing notes was not run.

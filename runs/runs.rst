@@ -21,31 +21,33 @@ with scan_en held, hold at slow, the router's own violation count) and the
 final instance count without fill. Rows at stage grt give global-route
 parasitics after repair, with the placed cell area and count.
 
-===  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
-Run  Change                                      Stage      WNS ns   TNS ns     Hold ns   Overflow  DRC    Cell area     Cells
-===  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
-r01  Lane count from quick synthesis             synthesis  --       --         --        --        --     --            27,363
-r02  12 lanes, placement not timing-driven       placed     -12.718  -7,215.6   -0.455    --        --     989,766 um2   71,024
-r03  8 lanes, placement not timing-driven        placed     -12.361  -7,800.4   -0.250    --        --     735,688 um2   52,058
-r04  Timing-driven global placement              placed     -1.726   -73.1      -0.403    --        --     775,671 um2   55,703
-r05  repair_timing after detailed placement      placed     -0.314   -1.27      -0.401    --        --     776,781 um2   55,767
-r06  RTL: registered writer head, one-hot        placed     -0.032   -0.032     -0.435    --        --     804,917 um2   54,974
-     selects, displacement queue selects
-r07  Clock tree and global route on r05          grt        -3.278   -513.3     -0.267    0         --     --            --
-r08  Channel interiors blocked, pin rows 26 um   cts        -0.780   -114.8     +0.025    --        --     823,966 um2   55,867
-r09  SRAM clocks off the tree builder (on r08)   cts        -0.569   -78.6      +0.035    --        --     --            --
-r10  Lane as four weighted corners (reverted)    placed     -0.924   -2.50      -0.506    --        --     884,251 um2   62,947
-r11  Clock gates balanced, leaves split          cts        -0.146   -0.344     +0.035    35,678    --     818,614 um2   55,695
-r12  Pin rows 11 um, channel mouths 150 um       floorplan  --       --         --        --        --     --            --
-r13  Pin rows 19 um, longer legalizer reach      cts        -0.886   -1.822     +0.016    47,649    --     815,734 um2   55,638
-r14  Scan chains ordered by stripe               cts        -2.091   -7.230     +0.037    --        --     809,447 um2   55,313
-r15  Design repair after the tree                cts        -0.201   -0.229     +0.019    22,631    --     809,447 um2   55,313
-r16  Metal5 over the SRAMs open to global route  signoff    -4.019   -260.1     -0.976    2,198     1,801  --            58,394
-r17  Spine floorplan, repair at global route     grt        -0.243   -1.245     +0.080    0         --     800,764 um2   55,162
-r18  Register arrays by word, two repair         grt        -0.063   -0.126     +0.080    0         --     795,248 um2   54,769
-     rounds, inner clock nets split
-r19  Issue stop beside the FIFO count            grt        -0.048   -0.062     +0.080    0         --     795,337 um2   54,866
-===  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
+====  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
+Run   Change                                      Stage      WNS ns   TNS ns     Hold ns   Overflow  DRC    Cell area     Cells
+====  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
+r01   Lane count from quick synthesis             synthesis  --       --         --        --        --     --            27,363
+r02   12 lanes, placement not timing-driven       placed     -12.718  -7,215.6   -0.455    --        --     989,766 um2   71,024
+r03   8 lanes, placement not timing-driven        placed     -12.361  -7,800.4   -0.250    --        --     735,688 um2   52,058
+r04   Timing-driven global placement              placed     -1.726   -73.1      -0.403    --        --     775,671 um2   55,703
+r05   repair_timing after detailed placement      placed     -0.314   -1.27      -0.401    --        --     776,781 um2   55,767
+r06   RTL: registered writer head, one-hot        placed     -0.032   -0.032     -0.435    --        --     804,917 um2   54,974
+      selects, displacement queue selects
+r07   Clock tree and global route on r05          grt        -3.278   -513.3     -0.267    0         --     --            --
+r08   Channel interiors blocked, pin rows 26 um   cts        -0.780   -114.8     +0.025    --        --     823,966 um2   55,867
+r09   SRAM clocks off the tree builder (on r08)   cts        -0.569   -78.6      +0.035    --        --     --            --
+r10   Lane as four weighted corners (reverted)    placed     -0.924   -2.50      -0.506    --        --     884,251 um2   62,947
+r11   Clock gates balanced, leaves split          cts        -0.146   -0.344     +0.035    35,678    --     818,614 um2   55,695
+r12   Pin rows 11 um, channel mouths 150 um       floorplan  --       --         --        --        --     --            --
+r13   Pin rows 19 um, longer legalizer reach      cts        -0.886   -1.822     +0.016    47,649    --     815,734 um2   55,638
+r14   Scan chains ordered by stripe               cts        -2.091   -7.230     +0.037    --        --     809,447 um2   55,313
+r15   Design repair after the tree                cts        -0.201   -0.229     +0.019    22,631    --     809,447 um2   55,313
+r16   Metal5 over the SRAMs open to global route  signoff    -4.019   -260.1     -0.976    2,198     1,801  --            58,394
+r17   Spine floorplan, repair at global route     grt        -0.243   -1.245     +0.080    0         --     800,764 um2   55,162
+r18   Register arrays by word, two repair         grt        -0.063   -0.126     +0.080    0         --     795,248 um2   54,769
+      rounds, inner clock nets split
+r19   Issue stop beside the FIFO count            grt        -0.048   -0.062     +0.080    0         --     795,337 um2   54,866
+r19   (routed, final from the routed checkpoint)  signoff    -1.835   -100.3     -0.118    0         0      884,629 um2   58,295
+r19b  Repair on the routed wires (stopped)        route      +0.025   0.0        +0.050    0         9-13   --            --
+====  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
 
 The cell count of r01 is the 8-lane count of a generic Yosys synthesis
 (section r01). The cell counts of r02 to r05 are placed standard cells,

@@ -19,8 +19,9 @@ gds   = "$eco/6_final.gds"
 [frozen]
 start  = "build/efg/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_issue.u_issue_stop.stopped_reg"]
-reason = "the late change is a script on the routed base database, whose outline, pins, macros and clock tree stay as built; placement holds the macros, since only new and resized cells may move, and the one new flop joins an existing clock leaf"
+except = ["u_issue.u_issue_stop.stopped_reg",
+          "_084320_", "_084319_", "_084311_", "_084307_", "_084315_", "_084313_"]
+reason = "the late change is a script on the routed base database, whose outline, pins, macros and clock tree stay as built; placement holds every other cell; the new flop joins an existing clock leaf, the six cells of the old stop logic of run r19 are removed, and fill is lifted round the new cells and put back"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
