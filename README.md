@@ -14,41 +14,58 @@ leave through a 16-entry FIFO to the mirror formatter. The block is one
 flat level in IHP SG13G2 at 115 MHz, built with the project's own Yosys
 and OpenROAD Tcl flow.
 
-![Routed layout of run r16](runs/layout.png)
+![Final layout of run r19](runs/layout.png)
 
-The picture shows the routed GDS of run r16 (Metal2 to Metal5 and
-TopMetal1): the ten SRAMs in two columns of five bands on the west, the
-read channels between them, and the logic in the east strip. Metal5 runs
-east-west over the SRAMs.
+The picture shows the final GDS of run r19 (Metal2 to Metal5 and
+TopMetal1): the ten SRAMs in two columns along the west and east edges,
+the read channels between their bands, and the logic in the spine between
+the columns. Metal5 runs east-west over the SRAMs.
 
 ## Targets and results
 
-The block is **not signed off**. The first full `signoff run` (run r16,
-build/signoff/efg) ends in SIGNOFF FAIL, and every miss stands in
-signoff/pending with its figure and cause. The RTL is frozen (section
-Status). The following table gives each target of the specification
-against the latest measured figure and the run that gave it.
+Neither revision is **signed off**. The full `signoff run` of the base
+revision on run r19 ends in SIGNOFF OPEN (26 checks pass; antenna, slack and electrical are open), and that of the late change
+ends in SIGNOFF OPEN as well (27 checks pass, frozen and equivalence with the patched RTL among them; antenna, slack and electrical are open). Every miss stands in signoff/pending with its figure and
+cause. The figures come from the database of run r19, built by the flow of
+commit 51cc1c2 (its stages up to detailed routing are unchanged since
+commit afd7d8a), and from the sign-off runs in build/signoff/efg and build/signoff/efg_eco
+(figures in runs/signoff.csv). The following table gives each target against its figure.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base `efg` (run r19) | Late change `efg_eco` |
 |---|---|---|---|
-| Core clock, setup | 8.695 ns at slow, 1.08 V, 125 C, 5% OCV | WNS -4.02 ns at slow, 169 of 11,743 endpoints, TNS -260 ns (sign-off, extracted) | r16 |
-| Hold | 50 ps uncertainty, slow and fast | -0.98 ns slow, -0.84 ns fast, on the west-column write buffer | r16 |
-| Clock tree | leaves of at most 7 sinks, SRAMs 0.5 to 1.0 ns early | 7 sinks, SRAMs 0.55 to 0.70 ns early after the tree (r15); port-register skew 1.51 ns at slow against sign-off's 0.5 | r15, r16 |
-| Row overhead, sustained workload | at most 10% | 0.28% | bench workload |
-| Conflict-free band | 0 extra cycles | 0 | bench conflict_free |
-| Strobe to first state | at most 15 cycles | 12 | bench latency |
-| Lane count | 8 to 16, nearest 31,000 cells | 8 (27,363 cells, quick synthesis) | r01 |
-| Utilization | 52% | 52.9% routed | r16 |
-| Outline | rectangle 1.3:1 | core 2,423.52 x 1,859.76 um (1.303) | r16 |
-| Scan | 8 chains, lockup latch at the clock change | 8 chains of 682 or 683 flops; shift simulation passes on the final netlist; chain 0 has a synchronizer first stage ahead of the latch (fixed in the script after r16) | r16 |
-| Four-state reset | no control output unknown | passes on the synthesized, placed and final netlists | r16 |
-| Port budgets | mf 5.65, bm 3.9, step 3.5, apb 10 ns | set in the constraints; the port paths are among the setup misses of r16 | r16 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals end at Metal5; the router left 1,801 violations and LVS 36 shorts | r16 |
-| DRC and LVS | clean, no waiver | 190 DRC markers and 36 LVS shorts, all from the routing | r16 |
-| Static IR drop | 3% per rail | passes (sign-off, 100 feed points a rail) | r16 |
-| Power | (no limit) | 53.1 mW at typical on the workload run | r16 |
-| Coverage | 90% lines and branches | 97.8% lines, 95.9% branches | CI |
-| Mutants | 26 of 30, 14 of 20 control | pass | r16 |
+| Setup, core_clk | 8.695 ns at slow, 5% OCV, extracted | **-1.835 ns** at slow (128 of 11,740 endpoints, lane select); +1.331 ns typical, +1.847 ns fast | **-1.836 ns** at slow |
+| Hold | 50 ps uncertainty, every corner | **-0.118 ns** slow, -0.073 ns typical, -0.062 ns fast (2 to 5 SRAM write-data pins) | **-0.069 ns** slow, -0.032 ns fast |
+| Shift mode | 40 ns, setup and hold | passes (hold +0.042 ns at fast) | passes (hold +0.042 ns at fast) |
+| Port budgets | mf 5.65, bm 3.9, step 3.5, apb 10 ns | met at slow on sign-off's extraction (worst +0.39 ns setup, mf_ready; +0.04 ns hold, bm_ inputs) | as base |
+| Skew at port registers | at most 0.5 ns (sign-off) | 0.140 ns | 0.138 ns |
+| Skew at the registers | at most 0.5 ns at slow | **0.536 ns** (sign-off figure, not judged by it) | **0.533 ns** |
+| Clock slew | sign-off limit | 101 ps, passes | as base |
+| Clock tree | leaves of at most 7 sinks, fanout 8, SRAMs 0.5 to 1.0 ns early | 7 sinks, no fanout miss on the tree, SRAMs 0.58 to 0.92 ns early (global route) | new flop on a leaf of 7, now 8 |
+| Slew, capacitance, fanout | library limits | **55 slew, 47 capacitance** pins over at slow; fanout passes | as base |
+| Port buffers | a buffer at each port | **115 ports without** | as base |
+| Routing, DRC, LVS | clean, no waiver | 0 router violations, 0 DRC markers, LVS clean | 0 router violations, 0 DRC markers, LVS clean |
+| Antennas | no violation | **3 nets** (worst ratio 254.8 against 200) | **4 nets** (the base's 3 and the SRAM clock branch) |
+| Static IR drop | 3% per rail | 0.134% (1.6 mV), feed points at the strap ends | 0.134% |
+| Power | (no limit) | 49.1 mW at typical on the workload | 49.1 mW |
+| Row overhead | at most 10% | 0.28% | 0.28% |
+| Conflict-free band | 0 extra cycles | 0 | 0 |
+| Strobe to first state | at most 15 cycles | 12 | 12 |
+| Outline | 2,443.68 x 1,879.92 um die, declared at RTL freeze | 2,443.68 x 1,879.92 um (4,593,923 um2) | same |
+| Utilization | 52% | 53.0% (sign-off) | same |
+| Size | 31,000 planned, about 58,000 at 8 lanes (specification, section 1) | 58,295 netlist instances without fill, taps and diodes | +9 logic cells (15 added, 6 removed) |
+| Scan | 8 chains, lockup latch at the clock change | 8 chains of 682 or 683 flops; shift simulation passes on the final netlist | chain 1 of 683 with the new flop; passes |
+| Four-state reset | no control output unknown | passes on the final netlist | passes |
+| Coverage | 90% lines and branches | 97.8% lines, 95.9% branches | 97.9%, 95.9% |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30 (2 proved equivalent), 20 of 20 | 29 of 30, 20 of 20 |
+
+Bold figures miss their target. The setup miss lies in the lane select,
+whose paths read about 1.2 ns worse on the extracted wires than on the
+estimates that repair used. The repair stage on the extracted wires
+(flow/scripts/route_repair.tcl) took the base to +0.025 ns setup and
++0.050 ns hold on its own extraction, buffered every port and repaired
+slew and capacitance, but its detailed routing stalled at 9 to 13
+violations and it was stopped (runs/r19b_route_repair.rst). It is not in
+the chain, and it is the next step.
 
 ## Test command
 
@@ -64,16 +81,22 @@ placed database, and the gate-level scan shift and four-state reset
 simulations of the placed netlist with their deliberately broken inputs.
 `.ci/run` calls it. A clean run took 11 minutes on four threads.
 
-`make signoff` builds the routed database, the GDS and the hand-off views
-(`build/efg/views/`: LEF, Liberty at slow, typical and fast, SPEF, SDC, and
-`build/efg/6_final.v`), runs the floorplan check on the final database
-(with the clock tree figures), the scan shift and four-state simulations
-of the final netlist, and `signoff run signoff/efg.toml` in full. It takes
-hours and runs outside CI.
+`make signoff` builds the routed database of the base revision, its GDS
+and hand-off views, runs the floorplan check on the final database (with
+the clock tree figures), the scan shift and four-state simulations of the
+final netlist and `signoff run signoff/efg.toml --record`, then makes the
+late change (`eco-copy` applies the patches in eco/ to a copy,
+`eco-synth` synthesizes it whole, `eco` runs flow/scripts/eco.tcl on the
+base's final database), its simulations, GDS, views and hand-off folder,
+and `signoff run signoff/efg_eco.toml --record`. `make handoff` gathers the
+base's views with a manifest in build/handoff/efg/. It takes hours and
+runs outside CI.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make global_route`, `make route`, `bash tb/run_bench.sh` (top bench
-alone), `bash tb/run_issue_bench.sh` (issue controller bench alone) and
+`make global_route`, `make route`, `make route_repair` (the repair stage
+on the routed wires, not yet in the chain), `make unit-area` (each unit's
+synthesized area), `bash tb/run_bench.sh` (top bench alone),
+`bash tb/run_issue_bench.sh` (issue controller bench alone) and
 `python3 tests/gen_cases.py` (regenerates the model's cases in
 `tests/cases/`).
 
@@ -86,57 +109,39 @@ and the IHP SG13G2 kit under `$PDK_ROOT`. Only SIGNOFF PASS from
 
 ## Status
 
-**RTL freeze.** The RTL is frozen as it stood for run r06 (commit 0650597).
-A later RTL change needs a reason from a report, a review finding or a
-failing test. One change was tried after that and reverted (run r10, see
-runs/r08_first_full_pass.rst). From the measured area of run r15 (606,189
-um2 of cells at synthesis without ABC buffers, a growth of 1.40 to the
-routed design, and 1,501,024 um2 of SRAM), 52% utilization at 1.3:1 gives a
-core of 2,423.52 x 1,859.76 um on the site grid (4.507 mm2, aspect 1.303),
-and a die 10.08 um larger on each side. doc/physical.rst section 10 gives
-the derivation.
+**RTL freeze.** The RTL is frozen as it stood for run r06 (commit 0650597),
+and the outline was declared from run r15 (doc/physical.rst, section 10.1).
+The late change is a patch in eco/ and a script on the routed database.
 
-Done: the specification (`doc/specification.rst`), interface
-(`doc/interface.rst`), review table, physical plan and integration notes,
-the cycle-exact reference model and its cases, the full RTL at 8 lanes,
-the top bench (12 runs, every word and its cycle compared with the model),
-the issue controller's unit bench, the constraints for both modes, and the
-flow through detailed routing: scan stitching by placement with a lockup
-latch, read registers placed by script, a clock tree with the SRAM branch
-and balanced clock gates, and global routing with Metal5 over the SRAMs.
-The scan shift and four-state reset simulations pass on the placed netlist
-and join CI with their broken-input tests.
+**Floorplan.** From run r17 the SRAM columns stand along the west and east
+edges and the logic in the spine between them. Against the east-strip
+floorplan of run r16 this removed the global-route overflow (2,198 to 0)
+and took setup at global route from -2.93 ns to -0.05 ns after repair
+(runs/r17_spine_floorplan.rst). The physical plan derives it in sections 3
+and 4, and the floorplan check holds its pin sides, keep-outs, region
+densities and chains.
 
-Open (runs/r08_first_full_pass.rst and signoff/pending have the figures):
+**Release.** No release is stated. Release 1.0 needs both revisions signed
+off, or only misses left after three well-founded attempts each, and a
+`make signoff` from a clean checkout. Neither is the case yet, and
+`signoff run --release` was not run. The database of run r19 was built in
+a working tree whose committed scripts are those named above; a `make
+signoff` from a clean checkout was not run in this pass.
 
-* The first full sign-off run of r16 (38 minutes) fails on slack, clocks,
-  electrical rules, routing, antennas, crossings, DRC, LVS and the rtl
-  check, and has no recorded figures in runs/signoff.csv (see
-  signoff/pending); design, bench, coverage, mutants, gatesim, size,
-  equiv, structure, placement, macros, grid, power, IR drop and goals
-  pass. Hold in shift mode misses by 1.57 ns at slow on apb_presetn into
-  a synchronizer of the APB handshake.
-* Global routing ends with 2,198 overflow (r16). The write data and other
-  nets between the two read channels can cross the SRAM bands only in the
-  60 um west column, the 20 um column gap and the east strip, and the
-  mouths of the displacement channel and read channel B are crowded.
-  Setup at global route is -2.932 ns and hold at the fast corner -1.222 ns,
-  the latter on the west-column write buffer, whose clock leaves are
-  driven from about 1,260 um away. Detailed routing was started with that
-  overflow, and stopped after eight iterations, to reach a first GDS and
-  a full sign-off run. No timing repair ran after global route.
-* Two trials gave the crossing more room at the cost of the east strip: a
-  west column of 100 um with an 80 um column gap (r16b) placed at -1.315
-  ns and its clock tree reached 8.5 ns of insertion, and a west column of
-  140 um (r16w) placed at -2.196 ns. Neither was taken further.
-* The late-change revision (`efg_eco`) has not been started.
-* The issue controller's unit bench drives the coordinate queue from the
-  specification's timing, not from the displacement unit, so it never sees
-  a starved queue. It catches no mutant, because the mutation check mutates
-  only the top level.
-* Two mutants survive that change no output (a write grant term that only
-  affects an SRAM's read of a macro that is written, and an unreset
-  `issued` register), and one survives on the reset value of `mf_row_end`.
+Open (signoff/pending has each figure):
+
+* Setup at slow misses by 1.835 ns in the lane select and hold by up to
+  0.118 ns on two SRAM write-data pins; slew, capacitance and port buffers
+  miss; three antenna nets remain on long write-data nets. The repair
+  stage on the extracted wires covers all of these except the antennas,
+  but its detailed routing stalled (runs/r19b_route_repair.rst). One
+  attempt of that stage was made, not three.
+* The skew at the registers is 0.536 ns at slow against the target of
+  0.5 ns (sign-off's figure; its port-register skew of 0.140 ns passes).
+* The late change inherits the base's misses and adds one antenna net on
+  the SRAM clock branch, whose wire its router rerouted.
+* Three attempts per missed target, the clean-checkout `make signoff` and
+  release 1.0 are still to come.
 
 ## Layout of the repository
 
