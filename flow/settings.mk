@@ -73,6 +73,8 @@ STOP_NET       := u_issue.issue_stop
 # Height of the serpentine stripes along which the scan chains run (um)
 SCAN_STRIPE    := 60
 TIMING_DRIVEN  := 1
+# Buffer of its own at every switching port
+PORT_BUFFER    := sg13g2_buf_4
 # Legalizer reach in sites and rows, so that a buffer that repair puts over
 # a blocked channel finds a free site at the channel's ends
 DPL_DISPLACEMENT := 1500 150
@@ -104,7 +106,7 @@ GATE_BALANCE_TOLERANCE := 0.08
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics. Hold keeps more margin than the tree
 # stage, since sign-off times one corner at a time on extracted wires.
-SETUP_MARGIN        := 0.05
+SETUP_MARGIN        := 0.10
 GRT_HOLD_MARGIN     := 0.08
 GRT_REPAIR_ROUNDS   := 2
 # Capacity held back on each layer for the detailed router
@@ -129,7 +131,6 @@ RCX_RULES           := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 KIT_RCX_RULES       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 CUT_RESISTANCE      := Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
 MAX_FANOUT          := 8
-PORT_BUFFER         := sg13g2_buf_4
 ROUTED_SLEW_MARGIN  := 20
 ROUTED_CAP_MARGIN   := 20
 # Checkpoint that the final database is written from. The repair stage on

@@ -72,6 +72,16 @@ for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 reroute_moved
+
+# ----------------------------------------------------------------------------
+# Antennas on the global routes
+# ----------------------------------------------------------------------------
+# Jumpers and diodes go in before detailed routing. Diodes added after it
+# were joined through Metal3 and left three long write-data nets over the
+# Metal2 ratio (run r19).
+repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
+  -ratio_margin $::env(ANTENNA_MARGIN)
+check_antennas -report_file $reports/global_route_antennas.txt
 check_placement -verbose
 global_connect
 

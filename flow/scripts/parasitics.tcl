@@ -1,15 +1,22 @@
 # ============================================================================
 # parasitics.tcl : layer resistance and capacitance for estimates
 # ============================================================================
-# Per-micron estimates for the routing layers before extraction.
-set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1.0E-10
-set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-set_layer_rc -via Via1 -resistance 2.0E-3
-set_layer_rc -via Via2 -resistance 2.0E-3
-set_layer_rc -via Via3 -resistance 2.0E-3
-set_layer_rc -via Via4 -resistance 2.0E-3
-set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-set_wire_rc -clock  -resistance 2.48603E-03 -capacitance 1.44812E-04
+# Fitted to the kit-rule extraction of the routed run r19 (12,059 nets over
+# 50 um, least squares on each net's length by layer). The platform's values
+# read Metal5 at 0.086 fF/um against 0.211 extracted, so repair on them
+# left the long lane-select and write-data nets about 1.3 ns short at slow.
+# Routed nets carry 0.061 vias per um at 20 ohm, which is folded into the
+# layer resistance because the global router counts few of them.
+set_layer_rc -layer Metal1 -resistance 1.67E-03 -capacitance 1.57E-04
+set_layer_rc -layer Metal2 -resistance 1.67E-03 -capacitance 1.57E-04
+set_layer_rc -layer Metal3 -resistance 1.67E-03 -capacitance 1.81E-04
+set_layer_rc -layer Metal4 -resistance 1.67E-03 -capacitance 1.79E-04
+set_layer_rc -layer Metal5 -resistance 1.67E-03 -capacitance 2.11E-04
+set_layer_rc -via Via1 -resistance 20.0E-3
+set_layer_rc -via Via2 -resistance 20.0E-3
+set_layer_rc -via Via3 -resistance 20.0E-3
+set_layer_rc -via Via4 -resistance 20.0E-3
+
+# Placement estimates, weighted by the routed length on each layer
+set_wire_rc -signal -resistance 1.67E-03 -capacitance 1.82E-04
+set_wire_rc -clock  -resistance 1.67E-03 -capacitance 1.82E-04

@@ -61,6 +61,38 @@ unset_dont_touch [get_nets $::env(STOP_NET)]
 source $::env(FLOW_DIR)/scripts/scan_chains.tcl
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every switching port meets one buffer of its own beside its pin, so that
+# the chip sees a known cell there. buffer_ports leaves out the clocks and
+# inputs under case analysis (test_mode), which get theirs by insert_buffer.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  set terms [$net getITerms]
+  if {[llength $terms] == 1
+      && [string match sg13g2_buf_* [[[lindex $terms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
+    -buffer_name port_buffer_$port_buffers -net_name port_buffer_${port_buffers}_net \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  incr port_buffers
+}
+puts "Port buffers: $port_buffers inserted after buffer_ports"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement

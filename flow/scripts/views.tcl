@@ -66,17 +66,20 @@ read_sdc $views_sdc
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# The router's rules hold a single model (index 0), so every corner has the
-# same wire resistance and capacitance.
-set rules [open $::env(RCX_RULES)]
+# The kit's rules and cut resistances, as sign-off extracts. They hold a
+# single model (index 0), so every corner has the same wire parasitics.
+set rules [open $::env(KIT_RCX_RULES)]
 set models [regexp -all -inline -line {^DensityModel\s+(\d+)} [read $rules]]
 close $rules
 set rc_index 0
 if {$rc_index ni $models} {
-  error "views.tcl: $::env(RCX_RULES) has no model $rc_index"
+  error "views.tcl: $::env(KIT_RCX_RULES) has no model $rc_index"
+}
+foreach {layer ohms} $::env(CUT_RESISTANCE) {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 define_process_corner -ext_model_index $rc_index $corner
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
 
 # write_spef only notes a lack of extracted wires and leaves no file.
 set spef $views/efg_$corner.spef
