@@ -81,7 +81,7 @@ foreach bterm [$block getBTerms] {
   }
   set terms [$net getITerms]
   if {[llength $terms] == 1
-      && [string match sg13g2_buf_* [[[lindex $terms 0] getInst] getMaster] getName]]} {
+      && [string match sg13g2_buf_* [[[[lindex $terms 0] getInst] getMaster] getName]]} {
     continue
   }
   set box [$bterm getBBox]
