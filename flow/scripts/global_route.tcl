@@ -76,10 +76,12 @@ reroute_moved
 # ----------------------------------------------------------------------------
 # Antennas on the global routes
 # ----------------------------------------------------------------------------
-# Jumpers and diodes go in before detailed routing. Diodes added after it
-# were joined through Metal3 and left three long write-data nets over the
-# Metal2 ratio (run r19).
-repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
+# Jumpers to a higher layer go in before detailed routing, because diodes
+# added after it were joined through Metal3 and left three long write-data
+# nets over the Metal2 ratio (run r19). Diodes wait for the detailed routes,
+# since the rows beside the SRAM pins are full and the diodes that this step
+# would add there cannot be legalized (DPL-0036, run r20).
+repair_antennas $::env(ANTENNA_DIODE) -jumper_only -iterations $::env(ANTENNA_ITERATIONS) \
   -ratio_margin $::env(ANTENNA_MARGIN)
 check_antennas -report_file $reports/global_route_antennas.txt
 check_placement -verbose
