@@ -5,18 +5,20 @@
 # 50 um, least squares on each net's length by layer). The platform's values
 # read Metal5 at 0.086 fF/um against 0.211 extracted, so repair on them
 # left the long lane-select and write-data nets about 1.3 ns short at slow.
-# Routed nets carry 0.061 vias per um at 20 ohm, which is folded into the
-# layer resistance because the global router counts few of them.
-set_layer_rc -layer Metal1 -resistance 1.67E-03 -capacitance 1.57E-04
-set_layer_rc -layer Metal2 -resistance 1.67E-03 -capacitance 1.57E-04
-set_layer_rc -layer Metal3 -resistance 1.67E-03 -capacitance 1.81E-04
-set_layer_rc -layer Metal4 -resistance 1.67E-03 -capacitance 1.79E-04
-set_layer_rc -layer Metal5 -resistance 1.67E-03 -capacitance 2.11E-04
+# Vias keep the extracted 20 ohm each. Folded into the length (0.061 vias per
+# um on average, mostly pin access on short nets), they made the long write
+# data nets read 0.5 ns of slew at the SRAM pins at global route (run r20a).
+set_layer_rc -layer Metal1 -resistance 0.44E-03 -capacitance 1.57E-04
+set_layer_rc -layer Metal2 -resistance 0.44E-03 -capacitance 1.57E-04
+set_layer_rc -layer Metal3 -resistance 0.44E-03 -capacitance 1.81E-04
+set_layer_rc -layer Metal4 -resistance 0.44E-03 -capacitance 1.79E-04
+set_layer_rc -layer Metal5 -resistance 0.44E-03 -capacitance 2.11E-04
 set_layer_rc -via Via1 -resistance 20.0E-3
 set_layer_rc -via Via2 -resistance 20.0E-3
 set_layer_rc -via Via3 -resistance 20.0E-3
 set_layer_rc -via Via4 -resistance 20.0E-3
 
-# Placement estimates, weighted by the routed length on each layer
-set_wire_rc -signal -resistance 1.67E-03 -capacitance 1.82E-04
-set_wire_rc -clock  -resistance 1.67E-03 -capacitance 1.82E-04
+# Placement estimates, weighted by the routed length on each layer, with a
+# via every 125 um of a long net
+set_wire_rc -signal -resistance 0.60E-03 -capacitance 1.82E-04
+set_wire_rc -clock  -resistance 0.60E-03 -capacitance 1.82E-04
