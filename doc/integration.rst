@@ -159,8 +159,9 @@ REVISION_CORNER.lib       write_timing_model, one session per       corner: slow
                           func SDC without its driving cells        V, cells at -40 C, SRAMs at
                                                                     -55 C)
 REVISION.v, _pg.v         final.tcl, without and with supplies      revision
-REVISION_CORNER.spef      the router's extraction rules, one model  corner
-                          for all corners
+REVISION_CORNER.spef      the kit's extraction rules and cut        corner
+                          resistances, as sign-off extracts, one
+                          model for all corners
 REVISION_MODE.sdc         mode_sdc.tcl, the project's SDC with its  mode: func, shift
                           port budgets resolved
 ========================  ========================================  ==============================
@@ -171,7 +172,9 @@ Liberty models against the layout, the LEF abstract, the SPEF files written
 for the chip, or the resolved SDC. Those views were checked only as far as
 views.tcl does (every port in the model, setup and hold arcs present,
 TopMetal1 supply pins in the LEF). The extraction rules hold one model, so
-the three SPEF files carry the same wire parasitics.
+the three SPEF files carry the same wire parasitics. The views of run r19
+were extracted with the router's own rules; views.tcl has used the kit's
+rules since run r20, which has not yet reached the final database.
 
 7. Revisions
 ============

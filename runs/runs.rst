@@ -15,7 +15,10 @@ the clock tree, so the hold column of the placed runs only shows the raw
 figure. From r08 setup and hold are the worst of the slow and fast
 corners, and the overflow column of r11 to r15 gives a global route
 without congestion iterations. Runs r08 to r16 are recorded in
-r08_first_full_pass.rst and runs r17 to r19 in r17_spine_floorplan.rst.
+r08_first_full_pass.rst, runs r17 to r19 in r17_spine_floorplan.rst and
+runs r20a and r20b in r20_calibrated_parasitics.rst. From r20 the
+estimates use layer values fitted to the kit's extraction, so the grt rows
+before and after r20 do not compare directly.
 The r16 row gives sign-off's figures on the routed database (setup at slow
 with scan_en held, hold at slow, the router's own violation count) and the
 final instance count without fill. Rows at stage grt give global-route
@@ -47,6 +50,9 @@ r18   Register arrays by word, two repair         grt        -0.063   -0.126    
 r19   Issue stop beside the FIFO count            grt        -0.048   -0.062     +0.080    0         --     795,337 um2   54,866
 r19   (routed, final from the routed checkpoint)  signoff    -1.835   -100.3     -0.118    0         0      884,629 um2   58,295
 r19b  Repair on the routed wires (stopped)        route      +0.025   0.0        +0.050    0         9-13   --            --
+r20a  Parasitics fitted to the extraction, vias    grt        +0.007   0.0        +0.080    0         --     800,818 um2   55,208
+      folded in, port buffers at placement
+r20b  Vias at 20 ohm each (routing not finished)  grt        -0.039   -0.048     +0.034    0         --     798,029 um2   54,932
 ====  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
 
 The cell count of r01 is the 8-lane count of a generic Yosys synthesis

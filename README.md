@@ -29,7 +29,11 @@ ends in SIGNOFF OPEN as well (27 checks pass, frozen and equivalence with the pa
 cause. The figures come from the database of run r19, built by the flow of
 commit 51cc1c2 (its stages up to detailed routing are unchanged since
 commit afd7d8a), and from the sign-off runs in build/signoff/efg and build/signoff/efg_eco
-(figures in runs/signoff.csv). The following table gives each target against its figure.
+(figures in runs/signoff.csv). The flow at the present commit differs from
+that of run r19 in its parasitic estimates, port buffers, antenna jumpers
+and views (runs/r20_calibrated_parasitics.rst), and has been run only to
+global route (run r20b), so the table does not describe what it builds.
+The following table gives each target against its figure.
 
 | Target | Specification | Base `efg` (run r19) | Late change `efg_eco` |
 |---|---|---|---|
@@ -65,7 +69,16 @@ estimates that repair used. The repair stage on the extracted wires
 +0.050 ns hold on its own extraction, buffered every port and repaired
 slew and capacitance, but its detailed routing stalled at 9 to 13
 violations and it was stopped (runs/r19b_route_repair.rst). It is not in
-the chain, and it is the next step.
+the chain.
+
+The gap between estimate and extraction was traced to the flow's layer
+values, which read Metal5 at 40% of its extracted capacitance. With values
+fitted to the kit's extraction, the global route of r19 reads -0.935 ns
+setup and -0.122 ns hold instead of -0.062 and +0.008, against -1.289 and
+-0.169 extracted (runs/r20_calibrated_parasitics.rst). Run r20b, repaired
+on the fitted values, reaches -0.039 ns setup and +0.034 ns hold at global
+route with no overflow and two slew misses. It has not been routed to the
+end.
 
 ## Test command
 
@@ -132,10 +145,16 @@ Open (signoff/pending has each figure):
 
 * Setup at slow misses by 1.835 ns in the lane select and hold by up to
   0.118 ns on two SRAM write-data pins; slew, capacitance and port buffers
-  miss; three antenna nets remain on long write-data nets. The repair
-  stage on the extracted wires covers all of these except the antennas,
-  but its detailed routing stalled (runs/r19b_route_repair.rst). One
-  attempt of that stage was made, not three.
+  miss; three antenna nets remain on long write-data nets (run r19). Two
+  attempts have been made at the cause: the repair stage on the extracted
+  wires, whose detailed routing stalled (r19b), and repair on fitted
+  estimates with port buffers at placement and antenna jumpers before
+  detailed routing (r20b), which is not yet routed. If the remaining gap
+  of 0.35 ns between the fitted estimates and the extraction holds, r20b
+  will still miss setup.
+* The present flow has not built a final database; the next pass routes
+  r20b from its global route, signs it off, and rebuilds the late change
+  on it.
 * The skew at the registers is 0.536 ns at slow against the target of
   0.5 ns (sign-off's figure; its port-register skew of 0.140 ns passes).
 * The late change inherits the base's misses and adds one antenna net on
