@@ -106,7 +106,11 @@ router's own estimate with a margin of 30%.
 5. Not done
 ===========
 
-Detailed routing of r20b was started but not finished in this pass, so the
-sign-off figures in the README still come from run r19 (flow of commit
-51cc1c2). The flow at the present commit has not been routed to the end,
+Detailed routing of r20b reached zero violations in 13 iterations, about
+47 minutes after it started (36,655, 19,135 and 17,728 violations in the
+first three, close to r19's 36,477, 20,105 and 18,589). The antenna check
+after it found 66 nets over the ratio, against 88 at the same point of
+r19, and the first round of diodes was still routing when this pass ended.
+The stage did not finish, so the sign-off figures in the README still come
+from run r19 (flow of commit 51cc1c2). The flow at the present commit has not been routed to the end,
 and the records of sections 3 and 4 are all that it has shown.
