@@ -125,9 +125,14 @@ repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN) -cap_margin $::env(ROUTED_
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
+# A resized cell keeps its name but grows over its neighbour, so only cells
+# whose location and master are unchanged are locked. A locked overlap
+# shorts pins on Metal1 and Via1 that no routing iteration can clear.
 set fixed {}
 foreach inst [$block getInsts] {
-  if {[dict exists $locations [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $locations $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend fixed $inst
   }
@@ -137,6 +142,11 @@ detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
+
+# The padding goes before the checks, which would otherwise hold every
+# abutting pair of the routed placement against it.
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
 
 # The incremental global route puts back the old wire of a changed net,
 # spliced at the new cells, so the changed nets lose their wires after it.
