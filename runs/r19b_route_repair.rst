@@ -75,3 +75,16 @@ read the router's markers after a bounded run of the stage, find why nine
 violations resist, and bring the repair before detailed routing where the
 estimated parasitics allow it (a calibration of the layer parasitics of the
 flow against the kit's extraction).
+
+5. Cause of the stall
+=====================
+
+A bounded run of the stage on the same database wrote the router's
+markers. The stage locked every cell that existed before repair, resized
+ones included, so a cell that grew in place overlapped its neighbour, and
+the overlapping pins shorted on Metal1 and Via1 where no routing could
+clear them. The stage now locks only cells whose place and master are
+unchanged, and checks the placement before routing. Its detailed routing
+on the r19 database then reached zero violations. The antenna rounds after
+it and the timing figures of that run were not finished when the pass
+ended.

@@ -68,8 +68,11 @@ estimates that repair used. The repair stage on the extracted wires
 (flow/scripts/route_repair.tcl) took the base to +0.025 ns setup and
 +0.050 ns hold on its own extraction, buffered every port and repaired
 slew and capacitance, but its detailed routing stalled at 9 to 13
-violations and it was stopped (runs/r19b_route_repair.rst). It is not in
-the chain.
+violations and it was stopped (runs/r19b_route_repair.rst). The cause was
+resized cells locked at their old place, which overlapped their
+neighbours; with only unchanged cells locked its detailed routing on the
+r19 database reached zero violations, but its antenna rounds were not
+finished, so it is not yet in the chain.
 
 The gap between estimate and extraction was traced to the flow's layer
 values, which read Metal5 at 40% of its extracted capacitance. With values
