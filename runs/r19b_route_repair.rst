@@ -82,8 +82,8 @@ flow against the kit's extraction).
 A bounded run of the stage on the same database wrote the router's
 markers. The stage locked every cell that existed before repair, resized
 ones included, so a cell that grew in place overlapped its neighbour, and
-the overlapping pins shorted on Metal1 and Via1 where no routing could
-clear them. The stage now locks only cells whose place and master are
+the shorts and spacing markers at their pins on Metal2 (59 and 36 after
+nine iterations) could not be cleared by routing. The stage now locks only cells whose place and master are
 unchanged, and checks the placement before routing. Its detailed routing
 on the r19 database then reached zero violations. The antenna rounds after
 it and the timing figures of that run were not finished when the pass

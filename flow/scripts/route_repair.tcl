@@ -127,7 +127,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # A resized cell keeps its name but grows over its neighbour, so only cells
 # whose location and master are unchanged are locked. A locked overlap
-# shorts pins on Metal1 and Via1 that no routing iteration can clear.
+# leaves shorts at the pins on Metal2 that no routing iteration can clear.
 set fixed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
