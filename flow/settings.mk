@@ -134,6 +134,6 @@ MAX_FANOUT          := 8
 ROUTED_SLEW_MARGIN  := 20
 ROUTED_CAP_MARGIN   := 20
 # Checkpoint that the final database is written from. The repair stage on
-# the routed wires (5_3_repair.odb) stalled in detailed routing in run r19b
-# and is not yet in the chain.
+# the routed wires (5_3_repair.odb) routes clean since its placement fix but
+# has not yet run to its end, so it is not in the chain.
 FINAL_SOURCE        := 5_2_route.odb

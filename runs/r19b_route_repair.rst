@@ -79,12 +79,32 @@ flow against the kit's extraction).
 5. Cause of the stall
 =====================
 
-A bounded run of the stage on the same database wrote the router's
-markers. The stage locked every cell that existed before repair, resized
-ones included, so a cell that grew in place overlapped its neighbour, and
-the shorts and spacing markers at their pins on Metal2 (59 and 36 after
-nine iterations) could not be cleared by routing. The stage now locks only cells whose place and master are
-unchanged, and checks the placement before routing. Its detailed routing
-on the r19 database then reached zero violations. The antenna rounds after
-it and the timing figures of that run were not finished when the pass
-ended.
+A copy of the stage bounded to 16 iterations, at four threads on the same
+database, wrote the router's markers after each iteration. It ended at 14
+violations, 11 of them at four cells that repair had resized from
+sg13g2_nor4_1 to nor4_2 in the lane region. The stage had locked every
+cell that existed before repair, resized ones included, so each of these
+grew in place 1.92 um over its neighbour, and the router cannot clear
+shorts between overlapping pins (Metal1, Metal2 and Via1). A check of the
+placement before routing found seven such overlaps (DPL-0033). The other
+three markers were Metal4 shorts at the grid's via stacks, which did not
+come back in the next run.
+
+The stage now locks only cells whose place and master are unchanged,
+clears the placement padding after legalizing (with it still set, the
+routed placement fails the padding check on 413 cells) and checks the
+placement before routing. The results are given in the following table.
+
+=============================  ================  ================
+Figure                         Bounded, before   After the fix
+=============================  ================  ================
+Overlapping cells              7                 0
+Nets routed again              1,244             1,221
+Violations, first to last      8,819 to 14       8,783 to 0
+Iterations                     16 (bounded)      15
+Routing time (4 threads)       50 min            48 min
+=============================  ================  ================
+
+The first antenna round after it found 37 nets and was stopped at 18
+violations, 71 minutes into the stage, so its end (fill, extraction and
+timing) was not reached. Convergence rests on this one run.

@@ -143,8 +143,8 @@ foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
 
-# The padding goes before the checks, which would otherwise hold every
-# abutting pair of the routed placement against it.
+# Padding is cleared before the checks, since check_placement would
+# otherwise flag every abutting pair of the routed placement.
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
