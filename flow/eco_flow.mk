@@ -16,8 +16,10 @@ ECO_RTL_FILES      := $(addprefix $(ECO_RTL_DIR)/,$(notdir $(RTL_FILES)))
 ECO_MODULE         := efg_issue_stop
 # Instances added, removed, moved or resized against the base, fill included
 ECO_MAX_CHANGES    ?= 200
-# Half width (um) of the square around the old logic that is cleared of fill
-ECO_WINDOW         := 15
+# Half width (um) of the square around the old logic that is cleared of fill.
+# At 15 um the new flop found no room on the base of run r20b (DPL-0036);
+# at 25 um it was placed, with 71 instances changed against the limit of 200.
+ECO_WINDOW         := 25
 # Detailed-route passes: the router's default, so that it runs until the
 # die is clean (a cap of 4 left 16 markers on the base of run r19)
 ECO_DRT_ITERATIONS := 64
