@@ -130,6 +130,10 @@ RCX_RULES           := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 # The kit's extraction rules and cut resistances (ohm), as sign-off extracts
 KIT_RCX_RULES       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 CUT_RESISTANCE      := Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+# Capacitance factors of the slow (max RC) and fast (min RC) corners on the
+# rules' nominal values, as sign-off applies them (its corners note)
+RC_SCALE_SLOW       := 1.12
+RC_SCALE_FAST       := 0.88
 MAX_FANOUT          := 8
 ROUTED_SLEW_MARGIN  := 20
 ROUTED_CAP_MARGIN   := 20

@@ -24,3 +24,15 @@ foreach {layer ohms} $::env(CUT_RESISTANCE) {
 define_process_corner -ext_model_index 0 rc
 extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
 write_spef $::env(BUILD)/5_2_route_kit.spef
+
+# Sign-off times the slow corner with the capacitance of the rules times
+# RC_SCALE_SLOW and the fast corner times RC_SCALE_FAST (resistance as
+# extracted), so the repair reads the same. adjust_rc scales the values
+# as extracted, not the last scaled ones (seen on the r20b database: 0.786
+# of nominal for 0.88 given relative to 1.12).
+lassign $::env(RC_SCALE_SLOW) slow_cap
+lassign $::env(RC_SCALE_FAST) fast_cap
+adjust_rc -res_factor 1.0 -cc_factor $slow_cap -gndc_factor $slow_cap
+write_spef $::env(BUILD)/5_2_route_kit_slow.spef
+adjust_rc -res_factor 1.0 -cc_factor $fast_cap -gndc_factor $fast_cap
+write_spef $::env(BUILD)/5_2_route_kit_fast.spef

@@ -16,10 +16,12 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 # Proc: extracted parasitics on both corners
 # ----------------------------------------------------------------------------
 # The kit's extraction rules and cut resistances, which sign-off also uses.
-# The rules hold one model, so both corners read the same file.
-proc read_both {spef} {
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+# The rules hold one model; sign-off scales its capacitance for the slow
+# and fast corners (RC_SCALE_SLOW, RC_SCALE_FAST), and extract.tcl writes
+# one SPEF for each.
+proc read_both {name} {
+  read_spef -corner slow $::env(BUILD)/${name}_slow.spef
+  read_spef -corner fast $::env(BUILD)/${name}_fast.spef
 }
 
 proc extract_both {name} {
@@ -29,7 +31,13 @@ proc extract_both {name} {
   define_process_corner -ext_model_index 0 rc
   extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
   write_spef $::env(BUILD)/$name.spef
-  read_both $::env(BUILD)/$name.spef
+  lassign $::env(RC_SCALE_SLOW) slow_cap
+  lassign $::env(RC_SCALE_FAST) fast_cap
+  adjust_rc -res_factor 1.0 -cc_factor $slow_cap -gndc_factor $slow_cap
+  write_spef $::env(BUILD)/${name}_slow.spef
+  adjust_rc -res_factor 1.0 -cc_factor $fast_cap -gndc_factor $fast_cap
+  write_spef $::env(BUILD)/${name}_fast.spef
+  read_both $name
 }
 
 proc net_signature {net} {
@@ -77,7 +85,14 @@ foreach net [$block getNets] {
   }
 }
 set_max_fanout $::env(MAX_FANOUT) [current_design]
-read_both $build/5_2_route_kit.spef
+# Placement estimates first, then the extraction over them: every routed net
+# times on its SPEF, and a net that repair changes is estimated again with
+# the fitted layer values. Without the estimates the changed nets timed with
+# no wire at all (EST-0027), and fanout repair chose sg13g2_buf_1 for loads
+# of up to 180 fF, which took setup from -0.616 to -0.879 ns once routed
+# (run r20c).
+estimate_parasitics -placement
+read_both 5_2_route_kit
 report_stage $reports/route_repair_before.txt
 
 # ----------------------------------------------------------------------------
