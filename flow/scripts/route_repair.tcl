@@ -85,14 +85,15 @@ foreach net [$block getNets] {
   }
 }
 set_max_fanout $::env(MAX_FANOUT) [current_design]
-# Placement estimates first, then the extraction over them: every routed net
-# times on its SPEF, and a net that repair changes is estimated again with
-# the fitted layer values. Without the estimates the changed nets timed with
-# no wire at all (EST-0027), and fanout repair chose sg13g2_buf_1 for loads
-# of up to 180 fF, which took setup from -0.616 to -0.879 ns once routed
-# (run r20c).
-estimate_parasitics -placement
+# Every routed net times on its SPEF. The estimator is then told that its
+# source is placement, without estimating, so that a net that repair changes
+# is estimated again with the fitted layer values. Without a source the
+# changed nets timed with no wire at all (EST-0027), and fanout repair chose
+# sg13g2_buf_1 for loads of up to 180 fF, which took setup from -0.616 to
+# -0.879 ns once routed (run r20c). Estimating before reading the SPEF
+# stopped buffer_ports with EST-0104 (inconsistent parasitics state).
 read_both 5_2_route_kit
+est::set_parasitics_src placement
 report_stage $reports/route_repair_before.txt
 
 # ----------------------------------------------------------------------------
