@@ -16,7 +16,8 @@ figure. From r08 setup and hold are the worst of the slow and fast
 corners, and the overflow column of r11 to r15 gives a global route
 without congestion iterations. Runs r08 to r16 are recorded in
 r08_first_full_pass.rst, runs r17 to r19 in r17_spine_floorplan.rst and
-runs r20a and r20b in r20_calibrated_parasitics.rst. From r20 the
+runs r20a and r20b in r20_calibrated_parasitics.rst, the routing and
+sign-off of r20b and runs r20c and r20d in r20b_routed.rst. From r20 the
 estimates use layer values fitted to the kit's extraction, so the grt rows
 before and after r20 do not compare directly.
 The r16 row gives sign-off's figures on the routed database (setup at slow
@@ -52,8 +53,15 @@ r19   (routed, final from the routed checkpoint)  signoff    -1.835   -100.3    
 r19b  Repair on the routed wires (stopped)        route      +0.025   0.0        +0.050    0         9-13   --            --
 r20a  Parasitics fitted to the extraction, vias    grt        +0.007   0.0        +0.080    0         --     800,818 um2   55,208
       folded in, port buffers at placement
-r20b  Vias at 20 ohm each (routing not finished)  grt        -0.039   -0.048     +0.034    0         --     798,029 um2   54,932
+r20b  Vias at 20 ohm each                         grt        -0.039   -0.048     +0.034    0         --     798,029 um2   54,932
+r20b  (routed, final from the routed checkpoint)  signoff    -1.049   -21.46     +0.029    0         0      882,484 um2   58,119
+r20c  Repair on the routed wires, nominal SPEF    route      -0.879   -11.530    +0.037    0         0      --            --
 ====  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
+
+The r19b and r20c rows give the repair stage's figures on its own
+extraction with the kit's nominal rules, without sign-off's corner factors
+(r20b_routed.rst, section 2). The r20b sign-off row gives the worst hold
+of the three corners (fast) and sign-off's total of missed setup.
 
 The cell count of r01 is the 8-lane count of a generic Yosys synthesis
 (section r01). The cell counts of r02 to r05 are placed standard cells,

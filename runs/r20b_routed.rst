@@ -1,0 +1,141 @@
+.. ===========================================================================
+.. r20b_routed.rst : runs r20b (routed and signed off), r20c and r20d
+.. ===========================================================================
+
+====================================================
+Runs r20b to r20d: routing, sign-off and repair
+====================================================
+
+1. Run r20b routed
+==================
+
+Run r20b was routed in a clean clone of the repository from its global
+route (section 4 of the r20 record; the clone was pulled to commit
+652641b, which changes no stage up to routing, so the stages before it
+were not rebuilt). The routing stage took 7,272 s at eight threads:
+
+* the diodes on the global routes at the start of the stage took the
+  global router's antenna estimate from 49 nets to 7 and then 0;
+* detailed routing reached zero violations in 13 iterations;
+* the antenna check then found 66 nets, 6 after the first round of diodes
+  and 3 after the second. The third round was not run, since the stage
+  allows three checks. In the first round the fifth iteration took 29
+  minutes on one thread (cpu 00:30:12, elapsed 00:28:58) for 69 to 57
+  markers, most of them shorts on Metal2 and Metal3.
+
+The final database was built with FINAL_SOURCE = 5_2_route.odb in a
+second clean clone (flow of commit 652641b) and signed off with
+``signoff run signoff/efg.toml --record`` (run of 2026-12-24, 2,822 s
+at four threads): SIGNOFF OPEN, 25 groups pass; antenna, slack and
+electrical are open.
+
+=============================  ===================  ====================
+Figure (sign-off)              r19 (commit 51cc1c2)  r20b (commit 652641b)
+=============================  ===================  ====================
+Setup, slow                    -1.835 ns            -1.049 ns (82 of
+                                                    11,740 endpoints)
+Setup, typical / fast          +1.331 / +1.847 ns   +1.237 / +1.770 ns
+Hold, slow / typical / fast    -0.118 / -0.073 /    +0.198 / +0.080 /
+                               -0.062 ns            +0.029 ns
+Slew pins over, slow           55                   43 (worst 2.742 ns
+                                                    against 2.507)
+Capacitance pins over, slow    47                   20 (worst 427.6 fF
+                                                    against 300)
+SRAM pins over at typical and  2                    6 slew at typical,
+fast                                                7 at fast (A_DIN[38]
+                                                    of bank_r0_c1, 0.631
+                                                    ns against 0.476 at
+                                                    typical), 1 SRAM
+                                                    output load (A_DOUT
+                                                    [37] of set0, 73 fF
+                                                    against 64 at
+                                                    typical)
+Ports without a buffer         115                  0 (the item passes)
+Antenna nets                   3                    3 (worst 275.2
+                                                    against 200, net27955
+                                                    on Metal4 at
+                                                    A_DIN[39] of
+                                                    bank_r0_c1)
+Skew at the registers          0.536 ns             0.445 ns
+Port-register skew             0.140 ns             0.106 ns
+Clock slew                     101 ps               115 ps
+Static IR drop                 0.134%               0.138% (1.66 mV)
+Power, typical                 49.1 mW              49.2 mW
+Cell area                      884,629 um2          882,484 um2
+=============================  ===================  ====================
+
+Setup moved from -1.835 to -1.049 ns and hold and skew now pass. The
+worst path is still the lane select (macro_select[6] of row 1, half 0,
+group 0, to lane_pixels[132]), now through chains of fanout buffers
+that the repair at global route added on estimates.
+
+The floorplan check on the final database failed its clock-tree group:
+every SRAM clock pin leads the mean register latency by 0.499 ns, against
+the plan's 0.5 to 1.0 ns (the physical plan, clock section). The routed
+mean latency is 1.289 ns and the SRAM pins see 0.790 ns.
+
+2. The gap between the flow and sign-off
+========================================
+
+On the routed database of r20b the flow's own timing with the kit's
+extraction read -0.616 ns setup, and sign-off -1.049 ns. Sign-off's
+corners note says that the kit's rules are nominal only, and that sign-off
+times the slow corner at 1.12 times their capacitance and the fast corner
+at 0.88. The flow's extraction (extract.tcl) now writes one SPEF for each
+corner with OpenRCX's adjust_rc at those factors (resistance as
+extracted). With these, the flow reads -1.210 ns setup, 43 slew and 20
+capacitance misses at slow on r20b; the slew and capacitance counts equal
+sign-off's. adjust_rc scales the values as extracted, not the last scaled
+ones: a factor of 0.88 / 1.12 given for the fast corner after 1.12 gave
+0.786 of nominal, so each call gives the absolute factor.
+
+3. Run r20c: repair on the routed wires, first full run
+=======================================================
+
+``make route_repair`` on r20b (commit 652641b, nominal SPEF on both
+corners) ran to its end in 3,340 s: 139 port buffers, 110 buffers from
+repair_design (24 fanout, 86 slew, 52 capacitance misses on its figures),
+22 cells sized up, 18 hold buffers, 596 nets routed again; detailed
+routing clean; antenna checks 17, 1, then 0 nets. The figures on its own
+nominal extraction:
+
+===========================  ===========  ===========
+Figure (nominal extraction)  before       after
+===========================  ===========  ===========
+Setup WNS                    -0.616 ns    -0.879 ns
+Setup TNS                    -2.791 ns    -11.530 ns
+Hold WNS                     -0.014 ns    +0.037 ns
+Slew misses                  16           56
+Capacitance misses           7            2
+===========================  ===========  ===========
+
+Setup got worse. Its worst path runs through fanout29036 and fanout29031,
+sg13g2_buf_1 cells that drive 175 and 182 fF with 0.9 ns slew. The log
+gives the cause: EST-0027 (no estimated parasitics, wire load models) at
+the repair. The nets that repair changed had lost their SPEF values and
+had no estimate, so they timed with no wire, and the smallest buffer
+looked good enough. In a scratch session on the same database, the
+estimator's source set to placement after reading the SPEF kept the SPEF's
+figures (-1.210 ns) and let buffer_ports and repair_design run without
+that warning; estimating before reading the SPEF stopped buffer_ports
+with EST-0104 (inconsistent parasitics state). Both fixes, and the scaled
+corners of section 2, are in route_repair.tcl from commit 65770b6.
+
+4. Run r20d: repair at sign-off's corners
+=========================================
+
+Started at commit 65770b6, from the same routed database.
+Before repair it reads -1.210 ns setup, -0.003 ns hold, 43 slew and 20
+capacitance misses (the figures above); its setup repair went from -0.691
+to +0.006 ns on its own figures (with estimates on the changed nets). The
+rest is written below when the stage ends.
+
+5. The late change on r20b
+==========================
+
+eco.tcl on the r20b base stopped at placement (DPL-0036 on
+u_issue.u_issue_stop.stopped_reg): with fill lifted 15 um around the old
+stop logic there was no room for the new flop. With 25 um (ECO_WINDOW)
+it placed all 15 new cells, changed 71 instances against the limit of 200
+(174 fill cells lifted, 148 put back under their names), routed 25 nets
+and passed its frozen checks, in 481 s.
