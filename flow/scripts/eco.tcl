@@ -494,21 +494,58 @@ while {$changed} {
 }
 puts "eco.tcl: old stop logic of [dict size $cone] cells, [dict size $removed] only serve the stop"
 
-# FIFO count register: its reset goes to the new flops.
+# FIFO count register: its reset goes to the new flops. The reset net of a
+# count register, or a net that a sibling buffer drives from the same
+# source, is taken if it has room under the library's fanout limit
+# (MAX_FANOUT); the one with the fewest loads wins. On the r20b base the
+# first count register's reset net had eight loads already, and the new
+# flop made nine (sign-off's fanout check, run r20b).
+proc load_count {net} {
+  set count 0
+  foreach term [$net getITerms] {
+    if {[$term getIoType] eq "INPUT"} {
+      incr count
+    }
+  }
+  return [expr {$count + [llength [$net getBTerms]]}]
+}
 set reset_net ""
+set candidates {}
 dict for {bit net} $input_nets {
   set driver [$net getFirstOutput]
   if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential]} {
     set reset_term [[$driver getInst] findITerm RESET_B]
     if {$reset_term ne "NULL" && [$reset_term getNet] ne "NULL"} {
-      set reset_net [$reset_term getNet]
-      set count_register [$driver getInst]
-      break
+      set candidate [$reset_term getNet]
+      dict set candidates [$candidate getName] [list $candidate [$driver getInst]]
+      set source_driver [$candidate getFirstOutput]
+      if {$source_driver ne "NULL" && [string match sg13g2_buf_* [[[$source_driver getInst] getMaster] getName]]} {
+        set source [[[$source_driver getInst] findITerm A] getNet]
+        foreach term [$source getITerms] {
+          set inst [$term getInst]
+          if {[$term getIoType] ne "INPUT" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+          set sibling [[$inst findITerm X] getNet]
+          if {$sibling ne "NULL"} {
+            dict set candidates [$sibling getName] [list $sibling [$driver getInst]]
+          }
+        }
+      }
     }
   }
 }
+set fewest ""
+dict for {name entry} $candidates {
+  set loads [load_count [lindex $entry 0]]
+  if {$loads < $::env(MAX_FANOUT) && ($fewest eq "" || $loads < $fewest)} {
+    set fewest $loads
+    lassign $entry reset_net count_register
+  }
+}
+if {$reset_input ne "" && $reset_net ne ""} {
+  puts "eco.tcl: reset net [$reset_net getName] with $fewest loads, of [dict size $candidates] candidates"
+}
 if {$reset_input ne "" && $reset_net eq ""} {
-  error "eco.tcl: no register with a reset drives the module inputs"
+  error "eco.tcl: no reset net of the count registers, or of a sibling buffer, has room under the fanout limit"
 }
 
 # ============================================================================
