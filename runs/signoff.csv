@@ -2,32 +2,32 @@ name,figure,value
 efg,bench_conflict_free_extra_cycles,0
 efg,bench_first_state_cycles,12
 efg,bench_row_overhead_pct,0.28
-efg,cell_area_um2,884629
+efg,cell_area_um2,882484
 efg,core_area_um2,4.498e+06
 efg,die_area_um2,4.59392e+06
 efg,excepted_endpoints,438
 efg,exceptions,12
-efg,hold_slack_ns,-0.118346
+efg,hold_slack_ns,0.029044
 efg,max_delays_ns,8
 efg,period_ns,8.695
-efg,power_mw,49.0833
-efg,setup_slack_ns,-1.835
+efg,power_mw,49.2117
+efg,setup_slack_ns,-1.04923
 efg,synth_cells,83549
 efg,timed_endpoints,23266
-efg,wire_length_um,4.76219e+06
+efg,wire_length_um,4.78632e+06
 efg_eco,bench_conflict_free_extra_cycles,0
 efg_eco,bench_first_state_cycles,12
 efg_eco,bench_row_overhead_pct,0.28
-efg_eco,cell_area_um2,884754
+efg_eco,cell_area_um2,882609
 efg_eco,core_area_um2,4.498e+06
 efg_eco,die_area_um2,4.59392e+06
 efg_eco,excepted_endpoints,438
 efg_eco,exceptions,12
-efg_eco,hold_slack_ns,-0.068981
+efg_eco,hold_slack_ns,0.031184
 efg_eco,max_delays_ns,8
 efg_eco,period_ns,8.695
-efg_eco,power_mw,49.0861
-efg_eco,setup_slack_ns,-1.83632
+efg_eco,power_mw,49.2174
+efg_eco,setup_slack_ns,-1.05623
 efg_eco,synth_cells,83675
 efg_eco,timed_endpoints,23271
-efg_eco,wire_length_um,4.76377e+06
+efg_eco,wire_length_um,4.78681e+06

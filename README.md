@@ -14,74 +14,71 @@ leave through a 16-entry FIFO to the mirror formatter. The block is one
 flat level in IHP SG13G2 at 115 MHz, built with the project's own Yosys
 and OpenROAD Tcl flow.
 
-![Final layout of run r19](runs/layout.png)
+![Final layout of run r20b](runs/layout.png)
 
-The picture shows the final GDS of run r19 (Metal2 to Metal5 and
-TopMetal1): the ten SRAMs in two columns along the west and east edges,
-the read channels between their bands, and the logic in the spine between
-the columns. Metal5 runs east-west over the SRAMs.
+The picture shows the final GDS of run r20b (Metal2 to Metal5 and
+TopMetal1), drawn by flow/scripts/layout_picture.py: the ten SRAMs in two
+columns along the west and east edges, the read channels between their
+bands, and the logic in the spine between the columns. Metal5 runs
+east-west over the SRAMs.
 
 ## Targets and results
 
 Neither revision is **signed off**. The full `signoff run` of the base
-revision on run r19 ends in SIGNOFF OPEN (26 checks pass; antenna, slack and electrical are open), and that of the late change
-ends in SIGNOFF OPEN as well (27 checks pass, frozen and equivalence with the patched RTL among them; antenna, slack and electrical are open). Every miss stands in signoff/pending with its figure and
-cause. The figures come from the database of run r19, built by the flow of
-commit 51cc1c2 (its stages up to detailed routing are unchanged since
-commit afd7d8a), and from the sign-off runs in build/signoff/efg and build/signoff/efg_eco
-(figures in runs/signoff.csv). The flow at the present commit differs from
-that of run r19 in its parasitic estimates, port buffers, antenna jumpers
-and views (runs/r20_calibrated_parasitics.rst), and has been run only to
-global route (run r20b), so the table does not describe what it builds.
-The following table gives each target against its figure.
+revision on run r20b ends in SIGNOFF OPEN (25 groups pass; antenna, slack
+and electrical are open), and that of the late change ends in SIGNOFF
+OPEN as well (26 groups pass, frozen and equivalence with the patched RTL
+among them; antenna, slack and electrical are open). Every miss stands in
+signoff/pending with its figure and cause. The figures come from run
+r20b: its stages up to global route were built in a clean clone at commit
+b7aea2d, routing and everything after it at commit 652641b (no stage up
+to routing changed between them), with FINAL_SOURCE = 5_2_route.odb, and
+the late change with ECO_WINDOW = 25 (committed in 909ae70). The sign-off
+runs wrote build/signoff/efg and build/signoff/efg_eco; their recorded
+figures are in runs/signoff.csv and the run record is
+runs/r20b_routed.rst. The following table gives each target against its
+figure.
 
-| Target | Specification | Base `efg` (run r19) | Late change `efg_eco` |
+| Target | Specification | Base `efg` (run r20b) | Late change `efg_eco` (on r20b) |
 |---|---|---|---|
-| Setup, core_clk | 8.695 ns at slow, 5% OCV, extracted | **-1.835 ns** at slow (128 of 11,740 endpoints, lane select); +1.331 ns typical, +1.847 ns fast | **-1.836 ns** at slow |
-| Hold | 50 ps uncertainty, every corner | **-0.118 ns** slow, -0.073 ns typical, -0.062 ns fast (2 to 5 SRAM write-data pins) | **-0.069 ns** slow, -0.032 ns fast |
-| Shift mode | 40 ns, setup and hold | passes (hold +0.042 ns at fast) | passes (hold +0.042 ns at fast) |
-| Port budgets | mf 5.65, bm 3.9, step 3.5, apb 10 ns | met at slow on sign-off's extraction (worst +0.39 ns setup, mf_ready; +0.04 ns hold, bm_ inputs) | as base |
-| Skew at port registers | at most 0.5 ns (sign-off) | 0.140 ns | 0.138 ns |
-| Skew at the registers | at most 0.5 ns at slow | **0.536 ns** (sign-off figure, not judged by it) | **0.533 ns** |
-| Clock slew | sign-off limit | 101 ps, passes | as base |
-| Clock tree | leaves of at most 7 sinks, fanout 8, SRAMs 0.5 to 1.0 ns early | 7 sinks, no fanout miss on the tree, SRAMs 0.58 to 0.92 ns early (global route) | new flop on a leaf of 7, now 8 |
-| Slew, capacitance, fanout | library limits | **55 slew, 47 capacitance** pins over at slow; fanout passes | as base |
-| Port buffers | a buffer at each port | **115 ports without** | as base |
+| Setup, core_clk | 8.695 ns at slow, 5% OCV, extracted | **-1.049 ns** at slow (82 of 11,740 endpoints, lane select); +1.237 ns typical, +1.770 ns fast | **-1.056 ns** at slow (84 of 11,742) |
+| Hold | 50 ps uncertainty, every corner | +0.198 ns slow, +0.080 ns typical, +0.029 ns fast | +0.173, +0.081, +0.031 ns |
+| Shift mode | 40 ns, setup and hold | passes (hold +0.029 ns at fast) | passes (hold +0.031 ns at fast) |
+| Port budgets | mf 5.65, bm 3.9, step 3.5, apb 10 ns | held by sign-off's slack items, which pass except setup at slow | as base |
+| Skew at port registers | at most 0.5 ns (sign-off) | 0.106 ns | 0.109 ns |
+| Skew at the registers | at most 0.5 ns at slow | 0.445 ns (sign-off figure clock_skew_ns) | 0.445 ns |
+| Clock slew | sign-off limit | 115 ps, passes | 115 ps |
+| Clock tree | leaves of at most 7 sinks, fanout 8, SRAMs 0.5 to 1.0 ns early | 7 sinks; SRAM clock pins **0.499 ns** early against the mean register latency after routing (floorplan check on the final database fails by 1 ps) | as base |
+| Slew, capacitance, fanout | library limits | **43 slew, 20 capacitance** pins over at slow; SRAM write-data slew over at typical (6) and fast (7); one SRAM output load over at typical; fanout passes | as base, and **fanout 9** at the reset buffer that the new flop joined |
+| Port buffers | a buffer at each port | every port buffered (item passes) | as base |
 | Routing, DRC, LVS | clean, no waiver | 0 router violations, 0 DRC markers, LVS clean | 0 router violations, 0 DRC markers, LVS clean |
-| Antennas | no violation | **3 nets** (worst ratio 254.8 against 200) | **4 nets** (the base's 3 and the SRAM clock branch) |
-| Static IR drop | 3% per rail | 0.134% (1.6 mV), feed points at the strap ends | 0.134% |
-| Power | (no limit) | 49.1 mW at typical on the workload | 49.1 mW |
+| Antennas | no violation | **3 nets** (worst ratio 275.2 against 200) | **3 nets** (the base's) |
+| Static IR drop | 3% per rail | 0.138% (1.66 mV), feed points at the strap ends | 0.138% |
+| Power | (no limit) | 49.2 mW at typical on the workload | 49.2 mW |
 | Row overhead | at most 10% | 0.28% | 0.28% |
 | Conflict-free band | 0 extra cycles | 0 | 0 |
 | Strobe to first state | at most 15 cycles | 12 | 12 |
 | Outline | 2,443.68 x 1,879.92 um die, declared at RTL freeze | 2,443.68 x 1,879.92 um (4,593,923 um2) | same |
 | Utilization | 52% | 53.0% (sign-off) | same |
-| Size | 31,000 planned, about 58,000 at 8 lanes (specification, section 1) | 58,295 netlist instances without fill, taps and diodes | +9 logic cells (15 added, 6 removed) |
+| Size | 31,000 planned, about 58,000 at 8 lanes (specification, section 1) | 58,119 netlist instances without fill, taps and diodes | 15 cells added, 6 removed |
 | Scan | 8 chains, lockup latch at the clock change | 8 chains of 682 or 683 flops; shift simulation passes on the final netlist | chain 1 of 683 with the new flop; passes |
 | Four-state reset | no control output unknown | passes on the final netlist | passes |
 | Coverage | 90% lines and branches | 97.8% lines, 95.9% branches | 97.9%, 95.9% |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30 (2 proved equivalent), 20 of 20 | 29 of 30, 20 of 20 |
 
 Bold figures miss their target. The setup miss lies in the lane select,
-whose paths read about 1.2 ns worse on the extracted wires than on the
-estimates that repair used. The repair stage on the extracted wires
-(flow/scripts/route_repair.tcl) took the base to +0.025 ns setup and
-+0.050 ns hold on its own extraction, buffered every port and repaired
-slew and capacitance, but its detailed routing stalled at 9 to 13
-violations and it was stopped (runs/r19b_route_repair.rst). The cause was
-resized cells locked at their old place, which overlapped their
-neighbours; with only unchanged cells locked its detailed routing on the
-r19 database reached zero violations, but its antenna rounds were not
-finished, so it is not yet in the chain.
-
-The gap between estimate and extraction was traced to the flow's layer
-values, which read Metal5 at 40% of its extracted capacitance. With values
-fitted to the kit's extraction, the global route of r19 reads -0.935 ns
-setup and -0.122 ns hold instead of -0.062 and +0.008, against -1.289 and
--0.169 extracted (runs/r20_calibrated_parasitics.rst). Run r20b, repaired
-on the fitted values, reaches -0.039 ns setup and +0.034 ns hold at global
-route with no overflow and two slew misses. It has not been routed to the
-end.
+through fanout buffers that repair at global route added on estimates.
+The flow's own timing of the routed database read -0.616 ns with the
+kit's nominal extraction; sign-off times the slow corner at 1.12 times the
+rules' capacitance, and with that factor the flow reads -1.210 ns and the
+same 43 slew and 20 capacitance misses as sign-off (runs/r20b_routed.rst,
+section 2). The repair stage on the routed wires
+(flow/scripts/route_repair.tcl) now reads the scaled corners. Its first
+full run (r20c, nominal corners) routed clean with no antenna violation
+but made setup worse, since the nets it changed timed without wire
+(EST-0027); that is fixed, and its run at sign-off's corners (r20d) is
+the next attempt. It is not in the chain yet (FINAL_SOURCE =
+5_2_route.odb).
 
 ## Test command
 
@@ -137,33 +134,32 @@ and took setup at global route from -2.93 ns to -0.05 ns after repair
 and 4, and the floorplan check holds its pin sides, keep-outs, region
 densities and chains.
 
-**Release.** No release is stated. Release 1.0 needs both revisions signed
-off, or only misses left after three well-founded attempts each, and a
-`make signoff` from a clean checkout. Neither is the case yet, and
-`signoff run --release` was not run. The database of run r19 was built in
-a working tree whose committed scripts are those named above; a `make
-signoff` from a clean checkout was not run in this pass.
+**Release.** No release is stated. Release 1.0 needs both revisions
+signed off, or only misses left after three well-founded attempts each,
+and a `make signoff` from a clean checkout. The sign-off of run r20b ran
+the steps of `make signoff` in two clean clones, one make target at a
+time, with the base and the late change side by side; `signoff run
+--release` was not run.
 
 Open (signoff/pending has each figure):
 
-* Setup at slow misses by 1.835 ns in the lane select and hold by up to
-  0.118 ns on two SRAM write-data pins; slew, capacitance and port buffers
-  miss; three antenna nets remain on long write-data nets (run r19). Two
-  attempts have been made at the cause: the repair stage on the extracted
-  wires, whose detailed routing stalled (r19b), and repair on fitted
-  estimates with port buffers at placement and antenna jumpers before
-  detailed routing (r20b), which is not yet routed. If the remaining gap
-  of 0.35 ns between the fitted estimates and the extraction holds, r20b
-  will still miss setup.
-* The present flow has not built a final database; the next pass routes
-  r20b from its global route, signs it off, and rebuilds the late change
-  on it.
-* The skew at the registers is 0.536 ns at slow against the target of
-  0.5 ns (sign-off's figure; its port-register skew of 0.140 ns passes).
-* The late change inherits the base's misses and adds one antenna net on
-  the SRAM clock branch, whose wire its router rerouted.
-* Three attempts per missed target, the clean-checkout `make signoff` and
-  release 1.0 are still to come.
+* Setup at slow misses by 1.049 ns in the lane select (run r20b); slew and
+  capacitance miss at slow, SRAM write-data slew at typical and fast;
+  three antenna nets remain on long write-data nets beside the SRAM
+  inputs. Attempts at the setup cause so far: repair on the extracted
+  wires (r19b, routing stalled), repair on fitted estimates (r20b, -1.049
+  ns), repair on the routed wires with nominal corners (r20c, worse on its
+  own figures, cause found); r20d at sign-off's corners is running.
+* The SRAM clock pins lead the mean register latency by 0.499 ns after
+  routing, against the plan's 0.5 ns (the project's floorplan check on
+  the final database fails on it).
+* The late change joins its new flop to a reset buffer that already had
+  eight loads (fanout 9 at sign-off); eco.tcl now picks a reset net with
+  room (commit da955d6), not yet signed off.
+* The repair stage adds 139 port buffers on a database whose ports are
+  already buffered at placement (its count of ports without a buffer of
+  their own is wider than sign-off's); not yet examined.
+* Release 1.0 is still to come.
 
 ## Layout of the repository
 
