@@ -171,10 +171,12 @@ own timing at each corner with its own extraction. It does not judge the
 Liberty models against the layout, the LEF abstract, the SPEF files written
 for the chip, or the resolved SDC. Those views were checked only as far as
 views.tcl does (every port in the model, setup and hold arcs present,
-TopMetal1 supply pins in the LEF). The extraction rules hold one model, so
-the three SPEF files carry the same wire parasitics. The views of run r19
-were extracted with the router's own rules; views.tcl has used the kit's
-rules since run r20, which has not yet reached the final database.
+TopMetal1 supply pins in the LEF). The extraction rules hold one model;
+views.tcl scales its capacitance by 1.12 for the slow SPEF and model and
+by 0.88 for the fast ones, as sign-off does for its corners (typical as
+extracted), since commit that follows da955d6. The views of run r19 were
+extracted with the router's own rules; views.tcl has used the kit's rules
+since run r20.
 
 7. Revisions
 ============

@@ -67,7 +67,7 @@ read_sdc $views_sdc
 # Parasitics
 # ----------------------------------------------------------------------------
 # The kit's rules and cut resistances, as sign-off extracts. They hold a
-# single model (index 0), so every corner has the same wire parasitics.
+# single model (index 0), which is scaled for each corner below.
 set rules [open $::env(KIT_RCX_RULES)]
 set models [regexp -all -inline -line {^DensityModel\s+(\d+)} [read $rules]]
 close $rules
@@ -80,6 +80,11 @@ foreach {layer ohms} $::env(CUT_RESISTANCE) {
 }
 define_process_corner -ext_model_index $rc_index $corner
 extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
+# Sign-off times the slow corner at RC_SCALE_SLOW times the rules'
+# capacitance and the fast corner at RC_SCALE_FAST (typical as extracted),
+# so each corner's SPEF and model are written at its factor.
+set cap_scale [dict get [list slow $::env(RC_SCALE_SLOW) typ 1.0 fast $::env(RC_SCALE_FAST)] $corner]
+adjust_rc -res_factor 1.0 -cc_factor $cap_scale -gndc_factor $cap_scale
 
 # write_spef only notes a lack of extracted wires and leaves no file.
 set spef $views/efg_$corner.spef
