@@ -174,7 +174,7 @@ views.tcl does (every port in the model, setup and hold arcs present,
 TopMetal1 supply pins in the LEF). The extraction rules hold one model;
 views.tcl scales its capacitance by 1.12 for the slow SPEF and model and
 by 0.88 for the fast ones, as sign-off does for its corners (typical as
-extracted), since commit that follows da955d6. The views of run r19 were
+extracted), from commit 6fe4439 on. The views of run r19 were
 extracted with the router's own rules; views.tcl has used the kit's rules
 since run r20.
 
