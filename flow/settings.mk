@@ -137,7 +137,9 @@ RC_SCALE_FAST       := 0.88
 MAX_FANOUT          := 8
 ROUTED_SLEW_MARGIN  := 20
 ROUTED_CAP_MARGIN   := 20
-# Checkpoint that the final database is written from. The repair stage on
-# the routed wires (5_3_repair.odb) routes clean since its placement fix but
-# has not yet run to its end, so it is not in the chain.
-FINAL_SOURCE        := 5_2_route.odb
+# Checkpoint that the final database is written from: the repair stage on
+# the routed wires. On r20b at sign-off's corner factors it took setup from
+# -1.210 to -0.770 ns, slew misses from 43 to 18 and capacitance misses
+# from 20 to 6 on the flow's figures, routed clean with no antenna
+# violation by the flow's check (run r20d).
+FINAL_SOURCE        := 5_3_repair.odb
