@@ -124,11 +124,36 @@ corners of section 2, are in route_repair.tcl from commit 65770b6.
 4. Run r20d: repair at sign-off's corners
 =========================================
 
-Started at commit 65770b6, from the same routed database.
-Before repair it reads -1.210 ns setup, -0.003 ns hold, 43 slew and 20
-capacitance misses (the figures above); its setup repair went from -0.691
-to +0.006 ns on its own figures (with estimates on the changed nets). The
-rest is written below when the stage ends.
+``make route_repair`` at commit 65770b6 on the same routed database took
+3,389 s at eight threads: 139 port buffers (54 by buffer_ports, 85 by
+insert_buffer), 109 buffers and 5 resized cells from repair_design, 97
+cells sized up by setup repair, 10 hold buffers, 930 nets routed again.
+Detailed routing reached zero violations; the antenna checks after it
+found 11 nets, then 0. Its figures on the kit's extraction at sign-off's
+corner factors (route_repair_before.txt and route_repair_after.txt):
+
+===========================  ===========  ===========
+Figure (scaled extraction)   before       after
+===========================  ===========  ===========
+Setup WNS                    -1.210 ns    -0.770 ns
+Setup TNS                    -36.452 ns   -7.463 ns
+Hold WNS                     -0.003 ns    +0.010 ns
+Slew misses                  43           18
+Capacitance misses           20           6
+Fanout misses (flow's count) 25           4
+===========================  ===========  ===========
+
+Setup repair ended at +0.006 ns on its own figures, in which the nets it
+changed carry placement estimates with the fitted layer values. Once
+routed and extracted it read -0.770 ns. The worst path is the lane select
+again (macro_select[3] of row 1, half 0, group 0, to lane_pixels[242]),
+through fanout29035 and fanout29031, sg13g2_buf_1 cells from repair at
+global route that drive 197 and 196 fF at 1.0 ns slew. The estimates of
+the changed nets leave out sign-off's factor of 1.12, and read long nets
+better than the extraction (section 3 of the r20 record), so the stage
+undershoots; a second pass of the stage on its own output, or estimates
+at the slow factor, are the next steps. The final database is built from
+this stage from commit 3f686a2 on (FINAL_SOURCE = 5_3_repair.odb).
 
 5. The late change on r20b
 ==========================

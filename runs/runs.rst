@@ -56,11 +56,12 @@ r20a  Parasitics fitted to the extraction, vias    grt        +0.007   0.0      
 r20b  Vias at 20 ohm each                         grt        -0.039   -0.048     +0.034    0         --     798,029 um2   54,932
 r20b  (routed, final from the routed checkpoint)  signoff    -1.049   -21.46     +0.029    0         0      882,484 um2   58,119
 r20c  Repair on the routed wires, nominal SPEF    route      -0.879   -11.530    +0.037    0         0      --            --
+r20d  Repair at sign-off's corner factors       route      -0.770   -7.463     +0.010    0         0      --            --
 ====  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
 
 The r19b and r20c rows give the repair stage's figures on its own
 extraction with the kit's nominal rules, without sign-off's corner factors
-(r20b_routed.rst, section 2). The r20b sign-off row gives the worst hold
+(r20b_routed.rst, section 2); the r20d row gives them at those factors. The r20b sign-off row gives the worst hold
 of the three corners (fast) and sign-off's total of missed setup.
 
 The cell count of r01 is the 8-lane count of a generic Yosys synthesis
