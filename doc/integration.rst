@@ -48,7 +48,8 @@ between them (physical plan, section 3).
 ----------------
 
 No pin faces a macro, because the macros block Metal1 to Metal4. The pins
-are given by edge in the following table (run r19). Positions are die
+are given by edge in the following table (run r19; the pins are frozen
+and the same in run r20d). Positions are die
 coordinates of the pin centers.
 
 =====  ===================================================  =====  =================================
@@ -206,38 +207,39 @@ which only the late change has.
 ===================
 
 The figures that the chip needs are given in the following table, from the
-sign-off run of the base revision on run r19. The late change keeps the
+sign-off run of the base revision on run r20d. The late change keeps the
 base's clock tree, pins and grid, and its figures stand in the README.
 
 ==========================================  ==================================
-Figure                                      Value (run r19)
+Figure                                      Value (run r20d)
 ==========================================  ==================================
-core_clk latency at its registers (mean)    1.931 ns slow, 1.206 ns typical,
-                                            0.799 ns fast
-apb_pclk latency at its registers (mean)    0.968 ns slow, 0.621 ns typical,
-                                            0.420 ns fast
-Skew at the port registers                  0.140 ns
-Clock slew                                  101 ps
-Static drop inside the block                0.134% (1.6 mV) on the worse
+core_clk latency at its registers (mean)    2.179 ns slow, 1.349 ns typical,
+                                            0.883 ns fast
+apb_pclk latency at its registers (mean)    1.111 ns slow, 0.710 ns typical,
+                                            0.480 ns fast
+Skew at the port registers                  0.132 ns
+Clock slew                                  115 ps
+Static drop inside the block                0.138% (1.66 mV) on the worse
                                             rail, from the strap ends
-Share of the 3% left to the chip's grid     2.866%
-Power on the workload at typical            49.1 mW
+Share of the 3% left to the chip's grid     2.862%
+Power on the workload at typical            49.3 mW
 ==========================================  ==================================
 
-The block is not signed off (see the README): setup misses by 1.835 ns at
-slow inside the lane select, hold by up to 0.118 ns on two SRAM write-data
-pins, and 115 ports have no buffer of their own. Every port path meets its
-budget at slow on sign-off's extraction (worst +0.39 ns setup on
-``mf_ready`` and +0.04 ns hold on the ``bm_*`` inputs).
+The block is not signed off (see the README): setup misses by 0.627 ns at
+slow on 15 endpoints inside the lane select, and 18 pins miss the slew
+limit and 6 the capacitance limit at slow, most of them SRAM write-data
+inputs. Hold passes at every corner, every port has a buffer of its own,
+and every port path meets its budget (sign-off's slack items other than
+setup at slow pass).
 
 9. Not checked
 ==============
 
 The following were not checked by any run of this project: the Liberty
 models and the LEF abstract against the layout, the hand-off SPEF files
-(written with the router's extraction rules, while sign-off extracts with
-the kit's), the resolved SDC of each mode against the project's SDC, flat
+against sign-off's own extraction (both use the kit's rules and corner
+factors since commit 6fe4439), the resolved SDC of each mode against the project's SDC, flat
 timing of the block inside the chip, and the block's drop with the
-currents of the other three instances on the chip's grid. The antenna
-rule is broken on three nets of the base (four of the late change), and
-the kit's stricter antenna deck of the closing notes was not run.
+currents of the other three instances on the chip's grid. Sign-off finds no antenna
+violation on either revision of run r20d; the stricter antenna deck for
+nets into the SRAMs, which sign-off does not see, was not run.

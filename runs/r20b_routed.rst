@@ -164,3 +164,58 @@ stop logic there was no room for the new flop. With 25 um (ECO_WINDOW)
 it placed all 15 new cells, changed 71 instances against the limit of 200
 (174 fill cells lifted, 148 put back under their names), routed 25 nets
 and passed its frozen checks, in 481 s.
+
+6. Sign-off of run r20d and release runs
+========================================
+
+In a clean clone at commit 3f686a2 (FINAL_SOURCE = 5_3_repair.odb) the
+steps of ``make signoff`` ran one make target at a time, the base's
+(final, gds, views, check-final, gate-sims-6_final, signoff-run) and the
+late change's (eco-copy, eco-synth, eco, eco-gate-sims, eco-views,
+eco-signoff-run) side by side, from 20:51 on 2026-12-24. The floorplan
+check on the final database passed every group (SRAM clock pins 0.575 to
+0.740 ns early), and the scan shift and four-state reset simulations
+passed on both final netlists. eco.tcl changed 74 instances (limit 200)
+and joined the new flop to reset net net23862 with 6 loads.
+
+Sign-off figures of the base (build/signoff/efg and the release run on
+the same database):
+
+=============================  ======================  ====================
+Figure (sign-off)              r20b (routed checkpoint) r20d (repair stage)
+=============================  ======================  ====================
+Setup, slow                    -1.049 ns (82 endpoints) -0.627 ns (15
+                                                        endpoints, 2.94 ns
+                                                        in all)
+Setup, typical / fast          +1.237 / +1.770 ns      +1.260 / +1.792 ns
+Hold, slow / typical / fast    +0.198 / +0.080 /       +0.264 / +0.122 /
+                               +0.029 ns               +0.034 ns
+Slew pins over, slow           43                      18 (worst A_DIN[38]
+                                                       of bank_r0_c1, 0.670
+                                                       ns against 0.595)
+Capacitance pins over, slow    20                      6 (worst fanout29069
+                                                       /X, 325.2 fF)
+Antenna nets                   3                       0
+Skew at the registers          0.445 ns                0.448 ns
+Port-register skew             0.106 ns                0.132 ns
+Static IR drop                 0.138%                  0.138% (1.66 mV)
+Power, typical                 49.2 mW                 49.3 mW
+Cell area                      882,484 um2             888,062 um2
+=============================  ======================  ====================
+
+The late change on r20d has the same setup miss (-0.627 ns, 15 of 11,742
+endpoints) and the base's electrical misses; its fanout item passes.
+
+Both recorded runs ended in SIGNOFF FAIL only because the antenna rows of
+signoff/pending no longer matched a failure ("nothing fails under the
+pending row efg:antenna:nets: remove the row"). The rows were removed,
+and ``signoff run --only antenna`` then passed for both revisions (56 s
+and 51 s). The full runs were not repeated with the new pending file.
+
+``signoff run --release`` ran on both revisions of r20d, side by side
+with the recorded runs and with the old pending file. For efg it reports
+SIGNOFF FAIL: 25 groups pass; antenna (the stale row), slack, electrical
+and record fail. The record check failed on setup_slack_ns, -0.62666
+against the -1.0492 that the clone's runs/signoff.csv still held from
+r20b; the recorded run of r20d wrote its own figures after it. For
+efg_eco see below.

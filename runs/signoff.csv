@@ -2,19 +2,19 @@ name,figure,value
 efg,bench_conflict_free_extra_cycles,0
 efg,bench_first_state_cycles,12
 efg,bench_row_overhead_pct,0.28
-efg,cell_area_um2,882484
+efg,cell_area_um2,888062
 efg,core_area_um2,4.498e+06
 efg,die_area_um2,4.59392e+06
 efg,excepted_endpoints,438
 efg,exceptions,12
-efg,hold_slack_ns,0.029044
+efg,hold_slack_ns,0.033678
 efg,max_delays_ns,8
 efg,period_ns,8.695
-efg,power_mw,49.2117
-efg,setup_slack_ns,-1.04923
+efg,power_mw,49.3078
+efg,setup_slack_ns,-0.626657
 efg,synth_cells,83549
 efg,timed_endpoints,23266
-efg,wire_length_um,4.78632e+06
+efg,wire_length_um,4.80565e+06
 efg_eco,bench_conflict_free_extra_cycles,0
 efg_eco,bench_first_state_cycles,12
 efg_eco,bench_row_overhead_pct,0.28
