@@ -206,6 +206,13 @@ Cell area                      882,484 um2             888,062 um2
 The late change on r20d has the same setup miss (-0.627 ns, 15 of 11,742
 endpoints) and the base's electrical misses; its fanout item passes.
 
+The verdict lines of the recorded runs:
+
+* efg: SIGNOFF FAIL (not signed off): 25 passed; failed: antenna; open:
+  slack, electrical.
+* efg_eco: SIGNOFF FAIL (not signed off): 26 passed; failed: antenna;
+  open: slack, electrical.
+
 Both recorded runs ended in SIGNOFF FAIL only because the antenna rows of
 signoff/pending no longer matched a failure ("nothing fails under the
 pending row efg:antenna:nets: remove the row"). The rows were removed,
@@ -218,4 +225,5 @@ SIGNOFF FAIL: 25 groups pass; antenna (the stale row), slack, electrical
 and record fail. The record check failed on setup_slack_ns, -0.62666
 against the -1.0492 that the clone's runs/signoff.csv still held from
 r20b; the recorded run of r20d wrote its own figures after it. For
-efg_eco see below.
+efg_eco the release run had not ended when this pass ended; its
+antenna group failed on the stale row in the same way.
