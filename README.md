@@ -148,11 +148,11 @@ signoff` ran in a clean clone at that commit, one make target at a time,
 with the base and the late change side by side and with the stages up to
 routing reused from earlier commits by their hashes; a single `make
 signoff` from an empty checkout, which the release asks for, has not been
-run. `signoff run --release` reports SIGNOFF FAIL for both revisions:
-slack and electrical fail, and so did the stale antenna rows of
-signoff/pending, and for efg its record check, because the clone's
-runs/signoff.csv still held the r20b figures (runs/r20b_routed.rst,
-section 6).
+run. `signoff run --release` on efg reports SIGNOFF FAIL: slack and
+electrical fail, and so did the stale antenna row of signoff/pending and
+the record check, because the clone's runs/signoff.csv still held the
+r20b figures (runs/r20b_routed.rst, section 6). The release run of
+efg_eco had not ended when this pass ended.
 
 Open (signoff/pending has each figure):
 
