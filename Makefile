@@ -23,6 +23,7 @@ export CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_SINKS CTS_LEAF_DIAMETER
 export GATE_BALANCE_BUFFER GATE_BALANCE_TOLERANCE CTS_OPTIONS CTS_BUFFER_DISTANCE SRAM_CLOCK_LEAD_MIN SRAM_CLOCK_LEAD_MAX SRAM_BRANCH_DELAY
 export SRAM_BRANCH_BUFFER SRAM_BRANCH_SLOWER HOLD_MARGIN SETUP_MARGIN GRT_HOLD_MARGIN GRT_REPAIR_ROUNDS ROUTE_ADJUSTMENT GRT_LAYERS GRT_ITERATIONS
 export DPL_DISPLACEMENT STOP_NET SCAN_STRIPE ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ITERATIONS FILL_CELLS ROUTE_THREADS RCX_RULES
+export MACRO_PIN_SLEW MACRO_PIN_CAP MACRO_PIN_BUFFER
 export KIT_RCX_RULES CUT_RESISTANCE RC_SCALE_SLOW RC_SCALE_FAST MAX_FANOUT PORT_BUFFER FINAL_SOURCE ROUTED_SLEW_MARGIN ROUTED_CAP_MARGIN
 export TMPDIR := /tmp
 
@@ -31,7 +32,7 @@ LOG           = $(BUILD)/logs
 REPORTS       = $(BUILD)/reports
 TIME          = /usr/bin/env time -f "%e s, %M kB" -o $(LOG)/$(1).time
 
-.PHONY: eco-synth eco-views eco-signoff-run handoff unit-area run-klayout signoff signoff-run check-final xcheck-synth run-script synth floorplan pdn global_place place cts global_route route route_repair ci-flow ci-checks early check-floorplan test clean FORCE
+.PHONY: eco-synth eco-views eco-signoff-run handoff unit-area run-klayout signoff signoff-run check-final xcheck-synth run-script synth floorplan pdn global_place place cts global_route route route_repair route_repair2 route_repair3 route_repair4 ci-flow ci-checks early check-floorplan test clean FORCE
 
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_1_floorplan.odb
@@ -42,6 +43,9 @@ cts:          $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_grt.odb
 route:        $(BUILD)/5_2_route.odb
 route_repair: $(BUILD)/5_3_repair.odb
+route_repair2: $(BUILD)/5_4_repair2.odb
+route_repair3: $(BUILD)/5_5_repair3.odb
+route_repair4: $(BUILD)/5_6_repair4.odb
 final:        $(BUILD)/6_final.odb
 gds:          $(BUILD)/6_final.gds
 views:        $(BUILD)/views/efg_slow.lib $(BUILD)/views/efg_typ.lib $(BUILD)/views/efg_fast.lib \
@@ -56,8 +60,8 @@ views:        $(BUILD)/views/efg_slow.lib $(BUILD)/views/efg_typ.lib $(BUILD)/vi
 define hash
 	@mkdir -p $(BUILD)/hash $(LOG) $(REPORTS)
 	@{ cat $(2); for v in $$(grep -ohE 'env\([A-Z_0-9]+\)' $(2) | sort -u | sed -E 's/env\((.*)\)/\1/'); \
-	   do echo "$$v=$${!v}"; done; } | sha256sum > $(1).new
-	@cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
+	   do echo "$$v=$${!v}"; done; } | sha256sum > $(1).new.$$PPID
+	@cmp -s $(1).new.$$PPID $(1) && rm $(1).new.$$PPID || mv $(1).new.$$PPID $(1)
 endef
 
 SETTINGS := $(SCRIPTS)/load.tcl $(SCRIPTS)/parasitics.tcl
@@ -91,6 +95,12 @@ $(BUILD)/hash/extract: FORCE
 
 $(BUILD)/hash/route_repair: FORCE
 	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/clock_report.tcl)
+
+# The further repair passes run one script; the rule gives each its input,
+# output and report names, whether it buffers the SRAM pins and whether it
+# sizes up the cells over their capacitance limit on the extraction.
+$(BUILD)/hash/route_repair2 $(BUILD)/hash/route_repair3 $(BUILD)/hash/route_repair4: FORCE
+	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route_repair_again.tcl $(SCRIPTS)/clock_report.tcl)
 
 $(BUILD)/hash/final: FORCE
 	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/final.tcl)
@@ -151,6 +161,24 @@ $(BUILD)/5_3_repair.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_kit.spef $(BU
 	  || (tail -20 $(LOG)/route_repair.log; exit 1)
 	@cat $(REPORTS)/route_repair_before.txt $(REPORTS)/route_repair_after.txt
 
+$(BUILD)/5_4_repair2.odb: $(BUILD)/5_3_repair.odb $(BUILD)/hash/route_repair2
+	$(call TIME,route_repair2) env REPAIR_IN=5_3_repair REPAIR_OUT=5_4_repair2 REPAIR_STAGE=route_repair2 REPAIR_MACRO_PINS=0 REPAIR_RESIZE_EXTRACTED=0 \
+	  $(OPENROAD) $(SCRIPTS)/route_repair_again.tcl > $(LOG)/route_repair2.log 2>&1 \
+	  || (tail -20 $(LOG)/route_repair2.log; exit 1)
+	@cat $(REPORTS)/route_repair2_before.txt $(REPORTS)/route_repair2_after.txt
+
+$(BUILD)/5_5_repair3.odb: $(BUILD)/5_4_repair2.odb $(BUILD)/hash/route_repair3
+	$(call TIME,route_repair3) env REPAIR_IN=5_4_repair2 REPAIR_OUT=5_5_repair3 REPAIR_STAGE=route_repair3 REPAIR_MACRO_PINS=1 REPAIR_RESIZE_EXTRACTED=0 \
+	  $(OPENROAD) $(SCRIPTS)/route_repair_again.tcl > $(LOG)/route_repair3.log 2>&1 \
+	  || (tail -20 $(LOG)/route_repair3.log; exit 1)
+	@cat $(REPORTS)/route_repair3_before.txt $(REPORTS)/route_repair3_after.txt
+
+$(BUILD)/5_6_repair4.odb: $(BUILD)/5_5_repair3.odb $(BUILD)/hash/route_repair4
+	$(call TIME,route_repair4) env REPAIR_IN=5_5_repair3 REPAIR_OUT=5_6_repair4 REPAIR_STAGE=route_repair4 REPAIR_MACRO_PINS=1 REPAIR_RESIZE_EXTRACTED=1 \
+	  $(OPENROAD) $(SCRIPTS)/route_repair_again.tcl > $(LOG)/route_repair4.log 2>&1 \
+	  || (tail -20 $(LOG)/route_repair4.log; exit 1)
+	@cat $(REPORTS)/route_repair4_before.txt $(REPORTS)/route_repair4_after.txt
+
 $(BUILD)/6_final.odb: $(BUILD)/$(FINAL_SOURCE) $(BUILD)/hash/final
 	$(call TIME,final) $(OPENROAD) $(SCRIPTS)/final.tcl > $(LOG)/final.log 2>&1 \
 	  || (tail -20 $(LOG)/final.log; exit 1)
@@ -200,7 +228,9 @@ check-floorplan: $(BUILD)/3_2_place.odb
 	CHECK_DB=$(BUILD)/3_2_place.odb $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl
 
 # The same targets on the final database, with the routed clock tree
-FINAL_CLOCK_REPORT := $(if $(filter 5_2_route.odb,$(FINAL_SOURCE)),route_clock.txt,route_repair_clock.txt)
+FINAL_CLOCK_REPORT := $(or $(patsubst $(FINAL_SOURCE):%,%,$(filter $(FINAL_SOURCE):%,5_2_route.odb:route_clock.txt \
+                        5_3_repair.odb:route_repair_clock.txt 5_4_repair2.odb:route_repair2_clock.txt \
+                        5_5_repair3.odb:route_repair3_clock.txt 5_6_repair4.odb:route_repair4_clock.txt)),$(error no clock report for $(FINAL_SOURCE)))
 check-final: $(BUILD)/6_final.odb
 	set -o pipefail; CHECK_DB=$(BUILD)/6_final.odb CLOCK_REPORT=$(REPORTS)/$(FINAL_CLOCK_REPORT) \
 	  $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl | tee $(REPORTS)/check_final.txt
@@ -236,14 +266,21 @@ test:
 # Sign-off from a clean checkout: GDS, hand-off views, own checks, signoff
 # ----------------------------------------------------------------------------
 # Every step runs even when an earlier one fails, and the target fails at the
-# end if any did, so that one run shows every miss.
-SIGNOFF_STEPS := gds views check-final gate-sims-6_final signoff-run \
-                 eco-copy eco-synth eco eco-gate-sims eco-views eco-signoff-run
+# end if any did, so that one run shows every miss. Once the base's final
+# database, views and own checks are made, its sign-off run and the late
+# change's steps go side by side (each sign-off run on THREADS jobs), since
+# the late change only reads the base's final database.
+SIGNOFF_STEPS := gds views check-final gate-sims-6_final
+SIGNOFF_BASE  := signoff-run
+SIGNOFF_ECO   := eco-copy eco-synth eco eco-gate-sims eco-views eco-signoff-run
 
 signoff:
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) $$step || failed="$$failed $$step"; done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	@mkdir -p $(BUILD); failed=$(BUILD)/signoff_failed.txt; rm -f $$failed; touch $$failed; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || echo $$step >> $$failed; done; \
+	( for step in $(SIGNOFF_BASE); do $(MAKE) $$step || echo $$step >> $$failed; done ) & \
+	( for step in $(SIGNOFF_ECO); do $(MAKE) $$step || echo $$step >> $$failed; done ) & \
+	wait; \
+	if [ -s $$failed ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $$failed)"; exit 1; fi
 
 # The feed points follow the final grid and are committed.
 signoff/feed_points.toml: $(BUILD)/6_final.odb

@@ -135,11 +135,20 @@ CUT_RESISTANCE      := Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1
 RC_SCALE_SLOW       := 1.12
 RC_SCALE_FAST       := 0.88
 MAX_FANOUT          := 8
+# Further repair passes: an SRAM input over this extracted slew (ns, 80% of
+# the SRAM's 0.5952 ns at slow) or an SRAM output over this extracted load
+# (pF, 80% of its 0.064 pF) gets a buffer beside the pin
+MACRO_PIN_SLEW      := 0.476
+MACRO_PIN_CAP       := 0.0512
+MACRO_PIN_BUFFER    := sg13g2_buf_4
 ROUTED_SLEW_MARGIN  := 20
 ROUTED_CAP_MARGIN   := 20
-# Checkpoint that the final database is written from: the repair stage on
-# the routed wires. On r20b at sign-off's corner factors it took setup from
-# -1.210 to -0.770 ns, slew misses from 43 to 18 and capacitance misses
-# from 20 to 6 on the flow's figures, routed clean with no antenna
-# violation by the flow's check (run r20d).
-FINAL_SOURCE        := 5_3_repair.odb
+# Checkpoint that the final database is written from: the fourth repair
+# pass on the routed wires. On r20b at sign-off's corner factors the first
+# pass (route_repair.tcl) took setup from -1.210 to -0.770 ns on the flow's
+# figures (run r20d); the second (route_repair_again.tcl, on the first
+# pass's extraction) to -0.128 ns with 11 slew and 3 capacitance misses
+# (run r21, +0.044 ns at sign-off); the third, which also buffers the SRAM
+# pins over the limits, left no slew miss, and the fourth sizes up the one
+# buffer over its capacitance limit (run r21b).
+FINAL_SOURCE        := 5_6_repair4.odb
