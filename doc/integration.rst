@@ -207,16 +207,16 @@ which only the late change has.
 ===================
 
 The figures that the chip needs are given in the following table, from the
-sign-off run of the base revision on run r20d. The late change keeps the
+sign-off run of the base revision on run r21c. The late change keeps the
 base's clock tree, pins and grid, and its figures stand in the README.
 
 ==========================================  ==================================
-Figure                                      Value (run r20d)
+Figure                                      Value (run r21c)
 ==========================================  ==================================
 core_clk latency at its registers (mean)    2.179 ns slow, 1.349 ns typical,
                                             0.883 ns fast
-apb_pclk latency at its registers (mean)    1.111 ns slow, 0.710 ns typical,
-                                            0.480 ns fast
+apb_pclk latency at its registers (mean)    1.110 ns slow, 0.708 ns typical,
+                                            0.479 ns fast
 Skew at the port registers                  0.132 ns
 Clock slew                                  115 ps
 Static drop inside the block                0.138% (1.66 mV) on the worse
@@ -225,12 +225,10 @@ Share of the 3% left to the chip's grid     2.862%
 Power on the workload at typical            49.3 mW
 ==========================================  ==================================
 
-The block is not signed off (see the README): setup misses by 0.627 ns at
-slow on 15 endpoints inside the lane select, and 18 pins miss the slew
-limit and 6 the capacitance limit at slow, most of them SRAM write-data
-inputs. Hold passes at every corner, every port has a buffer of its own,
-and every port path meets its budget (sign-off's slack items other than
-setup at slow pass).
+Both revisions are signed off on run r21c (see the README): setup
++0.088 ns at slow, hold +0.032 ns at fast, no slew, capacitance or
+fanout miss at any corner, every port with a buffer of its own, and
+every port path within its budget (sign-off's slack items pass).
 
 9. Not checked
 ==============
@@ -241,5 +239,5 @@ against sign-off's own extraction (both use the kit's rules and corner
 factors since commit 6fe4439), the resolved SDC of each mode against the project's SDC, flat
 timing of the block inside the chip, and the block's drop with the
 currents of the other three instances on the chip's grid. Sign-off finds no antenna
-violation on either revision of run r20d; the stricter antenna deck for
+violation on either revision of run r21c; the stricter antenna deck for
 nets into the SRAMs, which sign-off does not see, was not run.

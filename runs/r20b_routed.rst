@@ -147,8 +147,10 @@ Setup repair ended at +0.006 ns on its own figures, in which the nets it
 changed carry placement estimates with the fitted layer values. Once
 routed and extracted it read -0.770 ns. The worst path is the lane select
 again (macro_select[3] of row 1, half 0, group 0, to lane_pixels[242]),
-through fanout29035 and fanout29031, sg13g2_buf_1 cells from repair at
-global route that drive 197 and 196 fF at 1.0 ns slew. The estimates of
+through fanout29035 and fanout29031, sg13g2_buf_1 cells that drive 197
+and 196 fF at 1.0 ns slew. This record first named them as buffers from
+repair at global route; they are not in the routed database, so this
+stage's own fanout repair added them (the r21 record, section 1). The estimates of
 the changed nets leave out sign-off's factor of 1.12, and read long nets
 better than the extraction (section 3 of the r20 record), so the stage
 undershoots; a second pass of the stage on its own output, or estimates

@@ -17,7 +17,8 @@ corners, and the overflow column of r11 to r15 gives a global route
 without congestion iterations. Runs r08 to r16 are recorded in
 r08_first_full_pass.rst, runs r17 to r19 in r17_spine_floorplan.rst and
 runs r20a and r20b in r20_calibrated_parasitics.rst, the routing and
-sign-off of r20b and runs r20c and r20d in r20b_routed.rst. From r20 the
+sign-off of r20b and runs r20c and r20d in r20b_routed.rst, and runs r21
+to r22 in r21_repair_passes.rst. From r20 the
 estimates use layer values fitted to the kit's extraction, so the grt rows
 before and after r20 do not compare directly.
 The r16 row gives sign-off's figures on the routed database (setup at slow
@@ -57,6 +58,11 @@ r20b  Vias at 20 ohm each                         grt        -0.039   -0.048    
 r20b  (routed, final from the routed checkpoint)  signoff    -1.049   -21.46     +0.029    0         0      882,484 um2   58,119
 r20c  Repair on the routed wires, nominal SPEF    route      -0.879   -11.530    +0.037    0         0      --            --
 r20d  Repair at sign-off's corner factors       route      -0.770   -7.463     +0.010    0         0      --            --
+r21   Second repair pass on r20d's extraction   route      -0.128   -0.410     +0.009    0         0      --            --
+r21   (sign-off of the second pass)             signoff    +0.044   0.0        +0.033    0         0      889,564 um2   --
+r21b  Third pass, SRAM pins buffered (trial)    route      -0.062   -0.281     +0.009    0         0      --            --
+r21b  Fourth pass, sizing on extraction         route      -0.068   -0.234     +0.008    0         0      --            --
+r21c  Passes 2 to 4 from commit 12d8dca         signoff    +0.088   0.0        +0.032    0         0      891,130 um2   58,620
 ====  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
 
 The r19b and r20c rows give the repair stage's figures on its own
