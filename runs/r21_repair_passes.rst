@@ -40,16 +40,16 @@ at fast), and buffers no port again. It took 1,427 s at eight threads:
 6 buffers from setup repair, 6 hold buffers, 226 nets routed again, zero
 router violations and no antenna violation after the diode rounds.
 
-===========================  ===========  ===========
-Figure (scaled extraction)   before       after
-===========================  ===========  ===========
-Setup WNS                    -0.770 ns    -0.128 ns
-Setup TNS                    -7.463 ns    -0.410 ns
-Hold WNS                     +0.010 ns    +0.009 ns
-Slew misses                  18           11
-Capacitance misses           6            3
-Fanout misses (flow's count) 4            3
-===========================  ===========  ===========
+=============================  ===========  ===========
+Figure (scaled extraction)     before       after
+=============================  ===========  ===========
+Setup WNS                      -0.770 ns    -0.128 ns
+Setup TNS                      -7.463 ns    -0.410 ns
+Hold WNS                       +0.010 ns    +0.009 ns
+Slew misses                    18           11
+Capacitance misses             6            3
+Fanout misses (flow's count)   4            3
+=============================  ===========  ===========
 
 Sign-off of r21 (``signoff run`` with --record in that copy, base and
 late change): setup +0.044 ns at slow, +1.259 ns typical, +1.792 ns fast;
@@ -117,17 +117,17 @@ The second pass gave the same figures as r21 (its slow SPEF is the same
 as r21's but for the date line), and the third and fourth the same as
 trials 3c and 4d:
 
-===========================  ===========  ===========  ===========
-Figure (scaled extraction)   2nd pass     3rd pass     4th pass
-===========================  ===========  ===========  ===========
-Setup WNS                    -0.128 ns    -0.062 ns    -0.068 ns
-Setup TNS                    -0.410 ns    -0.281 ns    -0.234 ns
-Hold WNS                     +0.009 ns    +0.009 ns    +0.008 ns
-Slew misses                  11           0            0
-Capacitance misses           3            1            0
-Fanout misses (flow's count) 3            3            1
-Time at eight threads        1,427 s      938 s        359 s
-===========================  ===========  ===========  ===========
+=============================  ===========  ===========  ===========
+Figure (scaled extraction)     2nd pass     3rd pass     4th pass
+=============================  ===========  ===========  ===========
+Setup WNS                      -0.128 ns    -0.062 ns    -0.068 ns
+Setup TNS                      -0.410 ns    -0.281 ns    -0.234 ns
+Hold WNS                       +0.009 ns    +0.009 ns    +0.008 ns
+Slew misses                    11           0            0
+Capacitance misses             3            1            0
+Fanout misses (flow's count)   3            3            1
+Time at eight threads          1,427 s      938 s        359 s
+=============================  ===========  ===========  ===========
 
 The third pass buffered 76 SRAM inputs on 53 nets and 12 SRAM outputs at
 the pin; the fourth buffered 4 more inputs and sized fanout29382 from
@@ -171,8 +171,12 @@ The late change on r21c has setup +0.088 ns at slow and hold +0.032 ns
 at fast, the base's figures within 0.1 ps, and passes every item.
 ``make signoff`` took 6,856 s from the second pass on.
 
-``signoff run --release`` on both revisions of r21c had not ended when
-this was written.
+``signoff run --release`` on r21c: efg SIGNOFF PASS (29 passed; not
+applicable: lock, frozen, rebuilt, levels, faults). The efg_eco release
+run was killed by the kernel's out-of-memory killer at about 02:43, after
+8 groups had passed, while four sign-off runs shared the machine (dmesg:
+"Out of memory: Killed process ... (python3)", 7.4 GB resident); it was
+not repeated on r21c, since run r22 built the same databases.
 
 5. Run r22: make signoff from a clean checkout
 ==============================================
@@ -190,8 +194,27 @@ repair pass on the routed wires 3,188 s, whose figures are r20d's
 Once that pass had ended (01:24 on 2026-12-25) the make was stopped, the
 clone was moved to commit df81633, which changes no stage up to the first
 repair pass, and ``make signoff`` ran again; it kept the stages built so
-far by their hashes and built the further passes, the final database and
-both sign-off runs. That run had not ended when this was written.
+far by their hashes and built the further passes (1,140, 945 and 330 s),
+the final database, GDS, views, checks, the late change and both
+recorded sign-off runs, and ended with status 0 after 6,618 s:
+
+* efg: SIGNOFF PASS: 28 passed; not applicable: lock, frozen, rebuilt,
+  levels, faults, record.
+* efg_eco: SIGNOFF PASS: 29 passed; not applicable: lock, rebuilt,
+  levels, faults, record.
+
+Every figure of both report.json files equals run r21c's but the
+simulation time of the rtl check, runs/signoff.csv is the same, and the
+final DEF (6_final.def) and the slow SPEF of the fourth pass have the
+same MD5 sums as r21c's with the date lines left out. eco.tcl changed 74
+instances in both. Release 1.0 is stated on this run (README).
+
+``signoff run --release`` on r22, after the recorded runs:
+
+* efg: SIGNOFF PASS: 29 passed; not applicable: lock, frozen, rebuilt,
+  levels, faults.
+* efg_eco: SIGNOFF PASS: 30 passed; not applicable: lock, rebuilt,
+  levels, faults.
 
 6. Weaknesses seen and not changed
 ==================================

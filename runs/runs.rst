@@ -57,12 +57,13 @@ r20a  Parasitics fitted to the extraction, vias    grt        +0.007   0.0      
 r20b  Vias at 20 ohm each                         grt        -0.039   -0.048     +0.034    0         --     798,029 um2   54,932
 r20b  (routed, final from the routed checkpoint)  signoff    -1.049   -21.46     +0.029    0         0      882,484 um2   58,119
 r20c  Repair on the routed wires, nominal SPEF    route      -0.879   -11.530    +0.037    0         0      --            --
-r20d  Repair at sign-off's corner factors       route      -0.770   -7.463     +0.010    0         0      --            --
-r21   Second repair pass on r20d's extraction   route      -0.128   -0.410     +0.009    0         0      --            --
-r21   (sign-off of the second pass)             signoff    +0.044   0.0        +0.033    0         0      889,564 um2   --
-r21b  Third pass, SRAM pins buffered (trial)    route      -0.062   -0.281     +0.009    0         0      --            --
-r21b  Fourth pass, sizing on extraction         route      -0.068   -0.234     +0.008    0         0      --            --
-r21c  Passes 2 to 4 from commit 12d8dca         signoff    +0.088   0.0        +0.032    0         0      891,130 um2   58,620
+r20d  Repair at sign-off's corner factors         route      -0.770   -7.463     +0.010    0         0      --            --
+r21   Second repair pass on r20d's extraction     route      -0.128   -0.410     +0.009    0         0      --            --
+r21   (sign-off of the second pass)               signoff    +0.044   0.0        +0.033    0         0      889,564 um2   --
+r21b  Third pass, SRAM pins buffered (trial)      route      -0.062   -0.281     +0.009    0         0      --            --
+r21b  Fourth pass, sizing on extraction           route      -0.068   -0.234     +0.008    0         0      --            --
+r21c  Passes 2 to 4 from commit 12d8dca           signoff    +0.088   0.0        +0.032    0         0      891,130 um2   58,620
+r22   make signoff, every stage from empty        signoff    +0.088   0.0        +0.032    0         0      891,130 um2   58,620
 ====  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
 
 The r19b and r20c rows give the repair stage's figures on its own

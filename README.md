@@ -31,7 +31,7 @@ is **signed off** too: `signoff run signoff/efg_eco.toml` on the same run
 ends in SIGNOFF PASS (29 groups pass). No miss remains, and
 signoff/pending is empty.
 
-The figures come from run r21c: `make signoff`, started at commit
+The figures come from run r21c (and run r22 gives the same): `make signoff`, started at commit
 12d8dca and moved during the second repair pass to df81633 (which only
 empties signoff/pending; the Makefile and scripts are the same), in a clone
 whose stages up to the first repair pass on the routed wires are those of
@@ -139,15 +139,29 @@ and took setup at global route from -2.93 ns to -0.05 ns after repair
 and 4, and the floorplan check holds its pin sides, keep-outs, region
 densities and chains.
 
-**Release.** Release 1.0 is not yet stated. Its candidate is commit
-df81633, signed off on run r21c. Run r22, a `make signoff` in a clone
-that started empty, had not ended when this was written.
+**Release 1.0** is commit df81633 (tag `v1.0`), made by run r22:
+`make signoff` in a clone of the repository that started empty, at
+commit c89cc9b, built every stage from synthesis to the first repair pass
+on the routed wires; the make was then stopped, the clone moved to
+df81633, which changes no stage up to that pass (their hashes matched),
+and `make signoff` built the further repair passes, the final databases,
+GDS and views, the project's checks and both recorded
+sign-off runs. Both ended in SIGNOFF PASS, and the make ended with
+status 0. Its figures are those of run r21c in the table above: every
+sign-off figure but the simulation time is the same, and the final DEF
+and the slow SPEF of the fourth repair pass have the same MD5 sums in both
+builds. `signoff run --release` on run r22: efg SIGNOFF PASS (29
+groups pass, the record check among them); efg_eco SIGNOFF PASS (30 groups pass). On
+run r21c the efg release run passed as well; the efg_eco one there was
+killed by the kernel's out-of-memory killer while four sign-off runs
+shared the machine, and was not repeated.
 
 Open:
 
 * A single `make signoff` from an empty checkout of the release commit,
-  without a change of commit on the way, has not been run; it takes about
-  five hours (run r22 built every stage from empty, in two make runs).
+  without the change of commit on the way, has not been run; it takes
+  about five hours. Run r22 built every stage from empty, in two make
+  runs at two commits that share every stage up to the first repair pass.
 * The first repair pass on the routed wires buffers every port a second
   time: 55 ports pass through two buffers in series on the final database
   of run r20d (runs/r21_repair_passes.rst, section 6). Sign-off's port
