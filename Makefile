@@ -24,6 +24,7 @@ export GATE_BALANCE_BUFFER GATE_BALANCE_TOLERANCE CTS_OPTIONS CTS_BUFFER_DISTANC
 export SRAM_BRANCH_BUFFER SRAM_BRANCH_SLOWER HOLD_MARGIN SETUP_MARGIN GRT_HOLD_MARGIN GRT_REPAIR_ROUNDS ROUTE_ADJUSTMENT GRT_LAYERS GRT_ITERATIONS
 export DPL_DISPLACEMENT STOP_NET SCAN_STRIPE ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ITERATIONS FILL_CELLS ROUTE_THREADS RCX_RULES
 export MACRO_PIN_SLEW MACRO_PIN_CAP MACRO_PIN_BUFFER
+export SPARE_PITCH SPARE_FINE_PITCH SPARE_FINE_AREAS SPARE_STOP
 export KIT_RCX_RULES CUT_RESISTANCE RC_SCALE_SLOW RC_SCALE_FAST MAX_FANOUT PORT_BUFFER FINAL_SOURCE ROUTED_SLEW_MARGIN ROUTED_CAP_MARGIN
 export TMPDIR := /tmp
 
@@ -32,7 +33,7 @@ LOG           = $(BUILD)/logs
 REPORTS       = $(BUILD)/reports
 TIME          = /usr/bin/env time -f "%e s, %M kB" -o $(LOG)/$(1).time
 
-.PHONY: eco-synth eco-views eco-signoff-run handoff unit-area run-klayout signoff signoff-run check-final xcheck-synth run-script synth floorplan pdn global_place place cts global_route route route_repair route_repair2 route_repair3 route_repair4 ci-flow ci-checks early check-floorplan test clean FORCE
+.PHONY: eco-synth eco-views eco-signoff-run handoff unit-area run-klayout signoff signoff-run check-final xcheck-synth run-script synth floorplan pdn global_place place cts global_route route route_repair route_repair2 route_repair3 route_repair4 ci-flow ci-checks early check-floorplan negative-checks test clean FORCE
 
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_1_floorplan.odb
@@ -79,31 +80,31 @@ $(BUILD)/hash/global_place: FORCE
 	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/global_place.tcl)
 
 $(BUILD)/hash/place: FORCE
-	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/place.tcl $(SCRIPTS)/scan_chains.tcl $(SCRIPTS)/picture.py)
+	$(call hash,$@,$(SCRIPTS)/spares.tcl $(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/place.tcl $(SCRIPTS)/scan_chains.tcl $(SCRIPTS)/picture.py)
 
 $(BUILD)/hash/cts: FORCE
-	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_report.tcl)
+	$(call hash,$@,$(SCRIPTS)/spares.tcl $(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_report.tcl)
 
 $(BUILD)/hash/global_route: FORCE
-	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/global_route.tcl $(SCRIPTS)/macro_antennas.tcl $(SCRIPTS)/clock_report.tcl)
+	$(call hash,$@,$(SCRIPTS)/spares.tcl $(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/global_route.tcl $(SCRIPTS)/macro_antennas.tcl $(SCRIPTS)/clock_report.tcl)
 
 $(BUILD)/hash/route: FORCE
-	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route.tcl $(SCRIPTS)/clock_report.tcl)
+	$(call hash,$@,$(SCRIPTS)/spares.tcl $(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route.tcl $(SCRIPTS)/clock_report.tcl)
 
 $(BUILD)/hash/extract: FORCE
 	$(call hash,$@,$(SETTINGS) $(SCRIPTS)/extract.tcl)
 
 $(BUILD)/hash/route_repair: FORCE
-	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/clock_report.tcl)
+	$(call hash,$@,$(SCRIPTS)/spares.tcl $(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/clock_report.tcl)
 
 # The further repair passes run one script; the rule gives each its input,
 # output and report names, whether it buffers the SRAM pins and whether it
 # sizes up the cells over their capacitance limit on the extraction.
 $(BUILD)/hash/route_repair2 $(BUILD)/hash/route_repair3 $(BUILD)/hash/route_repair4: FORCE
-	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route_repair_again.tcl $(SCRIPTS)/clock_report.tcl)
+	$(call hash,$@,$(SCRIPTS)/spares.tcl $(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route_repair_again.tcl $(SCRIPTS)/clock_report.tcl)
 
 $(BUILD)/hash/final: FORCE
-	$(call hash,$@,$(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/final.tcl)
+	$(call hash,$@,$(SCRIPTS)/spares.tcl $(SCRIPTS)/port_buffers.tcl $(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/final.tcl)
 
 $(BUILD)/hash/gds: FORCE
 	$(call hash,$@,$(SCRIPTS)/gds.py)
@@ -227,6 +228,16 @@ ci-flow: $(BUILD)/3_1_global_place.odb
 check-floorplan: $(BUILD)/3_2_place.odb
 	CHECK_DB=$(BUILD)/3_2_place.odb $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl
 
+# The spare, port-buffer and island checks on broken copies of the placed
+# database: each must fail.
+negative-checks: $(BUILD)/3_2_place.odb
+	$(OPENROAD) $(SCRIPTS)/negative_checks.tcl > $(LOG)/negative_checks.log 2>&1; status=$$?; \
+	  grep -E '^(CAUGHT|MISSED)|negative_checks.tcl:' $(LOG)/negative_checks.log; exit $$status
+	CHECK_DB=$(BUILD)/negative_islands.odb $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl \
+	  > $(LOG)/negative_floorplan.log 2>&1; status=$$?; grep -A2 "spare islands" $(LOG)/negative_floorplan.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL spare islands' $(LOG)/negative_floorplan.log; \
+	  then echo "CAUGHT stop islands removed"; else echo "MISSED stop islands removed"; exit 1; fi
+
 # The same targets on the final database, with the routed clock tree
 FINAL_CLOCK_REPORT := $(or $(patsubst $(FINAL_SOURCE):%,%,$(filter $(FINAL_SOURCE):%,5_2_route.odb:route_clock.txt \
                         5_3_repair.odb:route_repair_clock.txt 5_4_repair2.odb:route_repair2_clock.txt \
@@ -260,23 +271,31 @@ test:
 	$(MAKE) ci-flow
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) negative-checks
 	$(MAKE) xcheck-synth gate-sims-3_2_place
 
 # ----------------------------------------------------------------------------
 # Sign-off from a clean checkout: GDS, hand-off views, own checks, signoff
 # ----------------------------------------------------------------------------
 # Every step runs even when an earlier one fails, and the target fails at the
-# end if any did, so that one run shows every miss. Once the base's final
-# database, views and own checks are made, its sign-off run and the late
-# change's steps go side by side (each sign-off run on THREADS jobs), since
-# the late change only reads the base's final database.
+# end if any did, so that one run shows every miss. Steps that do not depend
+# on each other go side by side: the late change's sources and synthesis
+# with the base's stages; GDS, the three corners' views and the own checks
+# once the final database is made; then the base's sign-off run beside the
+# late change's steps (each sign-off run on SIGNOFF_JOBS jobs), since the
+# late change only reads the base's final database.
+SIGNOFF_EARLY := eco-copy eco-synth
 SIGNOFF_STEPS := gds views check-final gate-sims-6_final
 SIGNOFF_BASE  := signoff-run
-SIGNOFF_ECO   := eco-copy eco-synth eco eco-gate-sims eco-views eco-signoff-run
+SIGNOFF_ECO   := eco eco-gate-sims eco-views eco-signoff-run
 
 signoff:
-	@mkdir -p $(BUILD); failed=$(BUILD)/signoff_failed.txt; rm -f $$failed; touch $$failed; \
-	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || echo $$step >> $$failed; done; \
+	@mkdir -p $(BUILD) $(LOG); failed=$(BUILD)/signoff_failed.txt; rm -f $$failed; touch $$failed; \
+	( for step in $(SIGNOFF_EARLY); do $(MAKE) $$step > $(LOG)/signoff_$$step.log 2>&1 \
+	    || { tail -20 $(LOG)/signoff_$$step.log; echo $$step >> $$failed; break; }; done ) & \
+	$(MAKE) final || echo final >> $$failed; \
+	for step in $(SIGNOFF_STEPS); do ( $(MAKE) -j 3 $$step || echo $$step >> $$failed ) & done; \
+	wait; \
 	( for step in $(SIGNOFF_BASE); do $(MAKE) $$step || echo $$step >> $$failed; done ) & \
 	( for step in $(SIGNOFF_ECO); do $(MAKE) $$step || echo $$step >> $$failed; done ) & \
 	wait; \
@@ -287,7 +306,7 @@ signoff/feed_points.toml: $(BUILD)/6_final.odb
 	FEED_DB=$< FEED_TOML=$@ $(OPENROAD) $(SCRIPTS)/feed_points.tcl > $(LOG)/feed_points.log 2>&1
 
 signoff-run: $(BUILD)/6_final.gds signoff/feed_points.toml
-	signoff run signoff/efg.toml -j $(THREADS) --record --out build/signoff/efg
+	signoff run signoff/efg.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/efg
 
 clean:
 	rm -rf $(BUILD)
@@ -320,13 +339,14 @@ $(BUILD_ECO)/1_synth.v: $(ECO_RTL_FILES) $(SCRIPTS)/synth.tcl $(SCRIPTS)/abc.scr
 eco-views: $(BUILD_ECO)/6_final.odb
 	BUILD=$(BUILD_ECO) klayout -zz -r $(SCRIPTS)/gds.py > $(ECO_LOG)/gds.log 2>&1 \
 	  || (tail -20 $(ECO_LOG)/gds.log; exit 1)
-	for corner in slow typ fast; do \
-	  env BUILD=$(BUILD_ECO) CORNER=$$corner $(OPENROAD) $(SCRIPTS)/views.tcl > $(ECO_LOG)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(ECO_LOG)/views_$$corner.log; exit 1; }; done
+	pids=""; for corner in slow typ fast; do \
+	  ( env BUILD=$(BUILD_ECO) CORNER=$$corner $(OPENROAD) $(SCRIPTS)/views.tcl > $(ECO_LOG)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_LOG)/views_$$corner.log; exit 1; } ) & pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	for mode in func shift; do \
 	  env BUILD=$(BUILD_ECO) MODE=$$mode $(OPENROAD) $(SCRIPTS)/mode_sdc.tcl > $(ECO_LOG)/mode_sdc_$$mode.log 2>&1 \
 	    || { tail -20 $(ECO_LOG)/mode_sdc_$$mode.log; exit 1; }; done
 	RUN_NAME=$(RUN_NAME)_eco python3 $(SCRIPTS)/manifest.py $(BUILD_ECO) efg_eco build/handoff/efg_eco
 
 eco-signoff-run: $(BUILD_ECO)/6_final.odb
-	signoff run signoff/efg_eco.toml -j $(THREADS) --record --out build/signoff/efg_eco
+	signoff run signoff/efg_eco.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/efg_eco

@@ -246,6 +246,90 @@ if {[llength $bm_y]} {
 result "spine regions" $problems
 
 # ----------------------------------------------------------------------------
+# Spare islands
+# ----------------------------------------------------------------------------
+# Every register of the spine has an island within 115 um (half a grid
+# cell's diagonal of 111 um, and the shift of an island to free rows), and
+# the FIFO count register a stop island within 75 um (physical plan,
+# section 6.3).
+set spine_left  [expr {$west_right + $::env(MACRO_HALO)}]
+set spine_right [expr {$east_left - $::env(MACRO_HALO)}]
+set islands {}
+set island_boxes [dict create]
+set stop_islands {}
+set spare_cells 0
+set problems {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  incr spare_cells
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend problems "$name is [$inst getPlacementStatus]"
+  }
+  if {[regexp {^spare_(\d+)_} $name -> index]} {
+    set box [$inst getBBox]
+    dict lappend island_boxes $index [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+dict for {index boxes} $island_boxes {
+  set x1 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set y1 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set x2 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set y2 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  set point [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+  lappend islands $point
+  if {$index < $::env(SPARE_STOP)} {
+    lappend stop_islands $point
+  }
+}
+if {![llength $islands]} {
+  lappend problems "no spare island"
+}
+proc nearest {point points} {
+  set best 1e9
+  foreach other $points {
+    set best [expr {min($best, hypot([lindex $other 0] - [lindex $point 0], [lindex $other 1] - [lindex $point 1]))}]
+  }
+  return $best
+}
+set farthest 0.0
+set spine_registers 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  set point [list [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}] [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]]
+  if {[lindex $point 0] < $spine_left || [lindex $point 0] > $spine_right} continue
+  incr spine_registers
+  set farthest [expr {max($farthest, [nearest $point $islands])}]
+}
+if {$farthest > 115.0} {
+  lappend problems [format "a spine register lies %.1f um from the nearest island" $farthest]
+}
+set count_x 0.0
+set count_y 0.0
+set count_registers 0
+foreach inst [$block getInsts] {
+  if {[string match *fifo_count*_reg* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    set count_x [expr {$count_x + ([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+    set count_y [expr {$count_y + ([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+    incr count_registers
+  }
+}
+if {!$count_registers || ![llength $stop_islands]} {
+  lappend problems "$count_registers count registers and [llength $stop_islands] stop islands found"
+  set stop_distance 1e9
+} else {
+  set stop_distance [nearest [list [expr {$count_x / $count_registers}] [expr {$count_y / $count_registers}]] $stop_islands]
+  if {$stop_distance > 75.0} {
+    lappend problems [format "the nearest stop island lies %.1f um from the FIFO count register" $stop_distance]
+  }
+}
+puts [format "spare islands %d, %d cells; farthest spine register %.1f um from an island (%d registers); count register %.1f um from a stop island" \
+  [llength $islands] $spare_cells $farthest $spine_registers $stop_distance]
+result "spare islands" $problems
+
+# ----------------------------------------------------------------------------
 # Pin sides
 # ----------------------------------------------------------------------------
 set sides {

@@ -71,3 +71,5 @@ eco-gate-sims: $(BUILD_ECO)/6_final.v
 	python3 tb/gate/scan_shift.py --build $(ECO_SIM_BUILD)/scan_eco_negative --negative $< $(BUILD_ECO)/reports/scan_chains.txt
 	python3 tb/gate/reset_xcheck.py --build $(ECO_SIM_BUILD)/xcheck_eco $<
 	python3 tb/gate/reset_xcheck.py --build $(ECO_SIM_BUILD)/xcheck_eco_negative --negative $<
+	python3 tb/gate/stop_threshold.py --build $(ECO_SIM_BUILD)/stop_eco $<
+	python3 tb/gate/stop_threshold.py --build $(ECO_SIM_BUILD)/stop_eco_negative --negative --base $(BUILD_BASE)/6_final.v $<

@@ -17,6 +17,8 @@ TECH_LEF       := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF       := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 SRAM_LEF       := $(KIT)/sg13g2_sram/lef/$(SRAM).lef
 THREADS        := 4
+# Parallel checks of each sign-off run; two runs go side by side
+SIGNOFF_JOBS   := 6
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -80,6 +82,20 @@ PORT_BUFFER    := sg13g2_buf_4
 DPL_DISPLACEMENT := 1500 150
 
 # ----------------------------------------------------------------------------
+# Spare islands (spares.tcl; physical plan, section 6.3)
+# ----------------------------------------------------------------------------
+# Grid over the whole spine (um), so that every spine register has an
+# island within about 110 um
+SPARE_PITCH      := 150
+# Finer grid over the issue controller's region and the east half of the
+# output region, where the packer feeds the FIFO
+SPARE_FINE_PITCH := 75
+SPARE_FINE_AREAS := issue output:east
+# Islands placed by query beside the issue stop logic, in the east mouth of
+# read channel B beside the FIFO count register (design review DR-18)
+SPARE_STOP       := 2
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 CTS_BUFFERS         := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
@@ -120,7 +136,10 @@ ANTENNA_MARGIN      := 30
 # Rounds of diodes and rerouting after detailed routing
 ANTENNA_ITERATIONS  := 3
 FILL_CELLS          := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-ROUTE_THREADS       := 8
+# Threads of detailed routing and the repair passes on the routed wires:
+# 14 of the machine's 15 cores (8 up to release 1.0). Runs repeat exactly
+# only at one count, so it is pinned here.
+ROUTE_THREADS       := 14
 # Extraction rules of the router's own flow, for the route stage's report
 RCX_RULES           := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 

@@ -31,6 +31,7 @@ foreach inst [$block getInsts] {
 }
 
 # Leaves of 7 sinks leave room for one more flop under the fanout limit of 8.
+source $::env(FLOW_DIR)/scripts/spares.tcl
 repair_clock_inverters
 clock_tree_synthesis \
   -buf_list                     $::env(CTS_BUFFERS) \
@@ -356,6 +357,7 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
+spares_check cts
 write_db $::env(BUILD)/4_cts.odb
 
 # ----------------------------------------------------------------------------

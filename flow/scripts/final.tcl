@@ -26,11 +26,19 @@ proc stamp {file comment} {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/scripts/port_buffers.tcl
+port_buffers_check $build/reports/port_buffers.txt
+
+# ----------------------------------------------------------------------------
 # Database and DEF
 # ----------------------------------------------------------------------------
 # Supplies of the fill and diode cells that routing added
 global_connect
 
+source $::env(FLOW_DIR)/scripts/spares.tcl
+spares_check final
 write_db  $build/6_final.odb
 write_def $build/6_final.def
 stamp $build/6_final.def "#"

@@ -88,6 +88,8 @@ check_placement -verbose
 global_connect
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+source $::env(FLOW_DIR)/scripts/spares.tcl
+spares_check global_route
 write_db $::env(BUILD)/5_1_grt.odb
 
 # ----------------------------------------------------------------------------

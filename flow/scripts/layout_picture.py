@@ -22,5 +22,37 @@ for layer in view.each_layer():
         layer.frame_color = int(shown[key][1:], 16)
         layer.dither_pattern = 0
 
+# Spare islands from the flow's list, outlined in red
+spares = os.environ.get("SPARES")
+if spares:
+    layout = view.cellview(0).layout()
+    top = view.cellview(0).cell
+    marker = layout.layer(1000, 0)
+    islands = {}
+    with open(spares) as listing:
+        for line in listing:
+            fields = line.split()
+            if not fields or fields[0] != "cell":
+                continue
+            island = fields[1].split("_")[1]
+            cell = layout.cell(fields[2])
+            if cell is None:
+                raise SystemExit("layout_picture.py: no cell " + fields[2])
+            x = int(fields[3]) * 0.001 / layout.dbu
+            y = int(fields[4]) * 0.001 / layout.dbu
+            box = pya.Box(int(x), int(y), int(x) + cell.bbox().width(), int(y) + cell.bbox().height())
+            islands[island] = islands.get(island, pya.Box()) + box
+    if not islands:
+        raise SystemExit("layout_picture.py: no spare cell in " + spares)
+    for box in islands.values():
+        top.shapes(marker).insert(box.enlarged(4000, 4000))
+    properties = pya.LayerPropertiesNode()
+    properties.source = "1000/0@1"
+    properties.fill_color = 0xff0000
+    properties.frame_color = 0xff0000
+    properties.dither_pattern = 0
+    properties.width = 2
+    view.insert_layer(view.end_layers(), properties)
+
 view.zoom_fit()
 view.save_image(os.environ["PNG"], 1200, 925)

@@ -56,9 +56,18 @@ puts "Issue stop: [dict size $stop_cells] cells moved beside [dict keys $count_r
 unset_dont_touch [get_nets $::env(STOP_NET)]
 
 # ----------------------------------------------------------------------------
+# Spare islands
+# ----------------------------------------------------------------------------
+# Created after global placement and the move of the stop logic, ahead of
+# the scan chains, which the spare flops join (spares.tcl).
+source $::env(FLOW_DIR)/scripts/spares.tcl
+spares_create $reports/spares.txt
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/scripts/scan_chains.tcl
+spares_hold
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -117,6 +126,7 @@ detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
 check_placement -verbose
 global_connect
 
+spares_check place
 write_db $::env(BUILD)/3_2_place.odb
 
 # ----------------------------------------------------------------------------

@@ -48,6 +48,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+source $::env(FLOW_DIR)/scripts/spares.tcl
+spares_check route
 write_db $::env(BUILD)/5_2_route.odb
 write_def $::env(BUILD)/5_2_route.def
 

@@ -113,10 +113,10 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Every port gets a buffer of its own next to its pin, so that the chip sees
-# one known cell at each port. buffer_ports leaves out inputs under case
-# analysis (test_mode), which get one by insert_buffer.
-buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+# Every port keeps the one buffer of its own that placement put next to its
+# pin (place.tcl), so that the chip sees one known cell at each port. Only a
+# port that has lost it, or has loads beside it, gets one here. Release 1.0
+# called buffer_ports here as well, which buffered 55 ports a second time.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -236,6 +236,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+source $::env(FLOW_DIR)/scripts/spares.tcl
+spares_check route_repair
 write_db $build/5_3_repair.odb
 
 # ----------------------------------------------------------------------------

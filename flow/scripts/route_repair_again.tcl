@@ -344,6 +344,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+source $::env(FLOW_DIR)/scripts/spares.tcl
+spares_check $repair_stage
 write_db $build/$repair_out.odb
 
 # ----------------------------------------------------------------------------
