@@ -89,19 +89,19 @@ $(BUILD)/hash/global_route: FORCE
 	$(call hash,$@,$(SCRIPTS)/spares.tcl $(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/global_route.tcl $(SCRIPTS)/macro_antennas.tcl $(SCRIPTS)/clock_report.tcl)
 
 $(BUILD)/hash/route: FORCE
-	$(call hash,$@,$(SCRIPTS)/spares.tcl $(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route.tcl $(SCRIPTS)/clock_report.tcl)
+	$(call hash,$@,$(SCRIPTS)/spares.tcl $(SCRIPTS)/antennas.tcl $(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route.tcl $(SCRIPTS)/clock_report.tcl)
 
 $(BUILD)/hash/extract: FORCE
 	$(call hash,$@,$(SETTINGS) $(SCRIPTS)/extract.tcl)
 
 $(BUILD)/hash/route_repair: FORCE
-	$(call hash,$@,$(SCRIPTS)/spares.tcl $(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/clock_report.tcl)
+	$(call hash,$@,$(SCRIPTS)/spares.tcl $(SCRIPTS)/antennas.tcl $(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/clock_report.tcl)
 
 # The further repair passes run one script; the rule gives each its input,
 # output and report names, whether it buffers the SRAM pins and whether it
 # sizes up the cells over their capacitance limit on the extraction.
 $(BUILD)/hash/route_repair2 $(BUILD)/hash/route_repair3 $(BUILD)/hash/route_repair4: FORCE
-	$(call hash,$@,$(SCRIPTS)/spares.tcl $(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route_repair_again.tcl $(SCRIPTS)/clock_report.tcl)
+	$(call hash,$@,$(SCRIPTS)/spares.tcl $(SCRIPTS)/antennas.tcl $(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route_repair_again.tcl $(SCRIPTS)/clock_report.tcl)
 
 $(BUILD)/hash/final: FORCE
 	$(call hash,$@,$(SCRIPTS)/spares.tcl $(SCRIPTS)/port_buffers.tcl $(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/final.tcl)

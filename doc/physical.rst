@@ -279,13 +279,95 @@ so it holds the launched bit for half a shift cycle and gives the first core
 flop 20 ns of hold margin against that skew. No chain ends on the first
 stage of a synchronizer.
 
-9. Room for the late change
-===========================
+9. Spare islands
+================
 
-The late change adds about 10 to 20 cells next to ``efg_issue_stop`` and one
-flop on an ungated ``core_clk`` leaf off the SRAM branch. The issue
-controller's region is kept below 60% density so that the new cells fit
-without moving others, and every leaf keeps one free slot (section 6.1).
+9.1 Contents
+------------
+
+From release 1.1 the base carries spare islands, so that the late change
+and later fixes can be made in the metal layers alone. An island is a
+cluster of spare cells with its own ties, given in the following table.
+
+=======================  =====  ================================
+Cell                     Count  Use
+=======================  =====  ================================
+sg13g2_sdfrbpq_1         1      a new register
+sg13g2_nand2_2           2      general logic
+sg13g2_nor2_2            2      general logic
+sg13g2_a21oi_1           1      compares and enables
+sg13g2_o21ai_1           1      compares and enables
+sg13g2_inv_2             2      polarity
+sg13g2_mux2_1            1      a select
+sg13g2_buf_4             1      a long or heavy net
+sg13g2_tielo             2      input ties
+sg13g2_tiehi             1      input ties
+sg13g2_antennanp         1      a diode for a changed net
+=======================  =====  ================================
+
+The island has two tie-low cells where the architecture lists one. The
+gates and the flop have 22 inputs to tie, and the diode is put on a tie
+net so that it floats on no node. The library's fanout limit of 8 holds for
+tie outputs too, so the 23 loads need three ties. An island is 15 cells of
+199.6 um2 in two rows, the flop, mux, buffer and NAND gates in the lower
+row and the rest in the upper one, with two free sites between cells to
+keep the placement padding.
+
+Every input of a spare gate is on one of the island's ties and every output
+is open. The flop's D is tied low, its RESET_B high, and its clock is the
+ungated ``core_clk`` net, so that the tree builder makes it a sink of an
+ungated leaf. It joins the scan chains like any other flop.
+
+9.2 Grid
+--------
+
+The spine spans x = 824.24 to 1,619.12 um (794.88 um) and the core's height
+of 1,859.76 um. Split into 5 x 12 cells of 158.98 x 154.98 um with an
+island in the middle of each, it holds 60 islands, and no place in the
+spine lies farther than half a cell's diagonal, 111.0 um, from an island.
+The issue controller's region (y = 1,041 to 1,290 um) and the east half of
+the output region (x = 1,221.68 to 1,619.12 um, y = 10 to 348 um, where the
+packer feeds the FIFO) get a grid of about 75 um on top. Points within
+37.5 um of a coarse island are left out. The counts are given in the
+following table.
+
+====================  ================  =================  ======  =========
+Area                  Cells (um)        Points             New     Islands
+====================  ================  =================  ======  =========
+Spine                 158.98 x 154.98   5 x 12 = 60        60      60
+Issue region          72.26 x 83.00     11 x 3 = 33        28      28
+Output region, east   79.49 x 67.60     5 x 5 = 25         20      20
+Beside the stop       by query          2                  2       2
+Total                                                              110
+====================  ================  =================  ======  =========
+
+The FIFO, its count register and the stop logic stand in the east mouth of
+read channel B (section 3.3), where no island of the grids may stand. Two
+islands are placed there by query, one on each side of the stop logic's
+root gate (design review DR-18). No island stands in a read-register row, a
+port area or a channel half. In all there are 1,650 spare cells of
+21,954 um2, 2.7% of the placed standard-cell area.
+
+An island is placed on the rows at its grid point, or moved up to six rows
+and 36 um aside to the nearest place that no fixed cell, hard blockage or
+other island takes. The floorplan check fails if a spine register lies more
+than 115 um from an island (111 um and the move to free rows) or the FIFO
+count register more than 75 um from a stop island. It also measures each
+region's density with its islands in place (section 10.2).
+
+9.3 Protection
+--------------
+
+The islands are created after global placement and the move of the stop
+logic, set FIRM, and the legalizer places the other cells around them. The
+gates, ties and tie nets are set dont_touch once the scan chains are
+stitched, after global_connect has joined them to the supplies. The flops
+are left free, because a dont_touch sink stops the tree builder and a
+dont_touch load stops the buffering of ``scan_en`` at its port and hold
+buffers on the scan links into the flop. Every stage from placement on
+compares each spare with the list written at placement (master, place,
+orientation, status, dont_touch and tied inputs) and fails on any change,
+so no repair stage can size, buffer or remove a spare unnoticed.
 
 10. As built
 ============
@@ -339,6 +421,21 @@ displacement   43.4%       60%      918 of 1,598
 issue          50.9%       55%      180 of 275
 lanes          46.5%       60%      555 of 995
 output         35.0%       60%      204 of 706
+=============  ==========  =======  =============================
+
+With the spare islands of release 1.1 in place, the floorplan check
+measured the densities on the placed database of run r23 given in the
+following table. The issue controller's region rises from 50.9% to 53.3%
+against its limit of 55% (design review DR-19).
+
+=============  ==========  =======  =============================
+Region         Density     Limit    Unit registers inside
+=============  ==========  =======  =============================
+apb            31.3%       60%      52 of 114
+displacement   44.3%       60%      931 of 1,598
+issue          53.3%       55%      187 of 275
+lanes          47.0%       60%      579 of 995
+output         37.8%       60%      289 of 706
 =============  ==========  =======  =============================
 
 The density counts every cell in the region, since the placer is not

@@ -251,7 +251,7 @@ result "spine regions" $problems
 # Every register of the spine has an island within 115 um (half a grid
 # cell's diagonal of 111 um, and the shift of an island to free rows), and
 # the FIFO count register a stop island within 75 um (physical plan,
-# section 6.3).
+# section 9.2).
 set spine_left  [expr {$west_right + $::env(MACRO_HALO)}]
 set spine_right [expr {$east_left - $::env(MACRO_HALO)}]
 set islands {}

@@ -82,7 +82,7 @@ PORT_BUFFER    := sg13g2_buf_4
 DPL_DISPLACEMENT := 1500 150
 
 # ----------------------------------------------------------------------------
-# Spare islands (spares.tcl; physical plan, section 6.3)
+# Spare islands (spares.tcl; physical plan, section 9)
 # ----------------------------------------------------------------------------
 # Grid over the whole spine (um), so that every spine register has an
 # island within about 110 um

@@ -6,6 +6,7 @@ set_thread_count $::env(ROUTE_THREADS)
 set ::clock_tree_built 1
 load_checkpoint 5_1_grt.odb
 source $::env(FLOW_DIR)/scripts/clock_report.tcl
+source $::env(FLOW_DIR)/scripts/antennas.tcl
 
 set reports $::env(BUILD)/reports
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
@@ -13,7 +14,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 # ----------------------------------------------------------------------------
 # Antennas on the global routes
 # ----------------------------------------------------------------------------
-repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+repair_antennas_fixed $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
@@ -30,7 +31,7 @@ detailed_route {*}$route_args
 # Each round of diodes is followed by a route of the changed nets.
 for {set round 1} {$round <= $::env(ANTENNA_ITERATIONS)} {incr round} {
   if {![check_antennas -report_file $reports/route_antennas_$round.txt]} break
-  repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+  repair_antennas_fixed $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_route {*}$route_args
 }
 check_antennas -report_file $reports/route_antennas.txt
@@ -48,8 +49,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# A database that fails the spare check is kept under another name.
 source $::env(FLOW_DIR)/scripts/spares.tcl
-spares_check route
+if {[catch {spares_check route} message]} {
+  write_db $::env(BUILD)/5_2_route_unchecked.odb
+  error $message
+}
 write_db $::env(BUILD)/5_2_route.odb
 write_def $::env(BUILD)/5_2_route.def
 

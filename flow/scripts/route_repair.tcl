@@ -6,6 +6,7 @@ set_thread_count $::env(ROUTE_THREADS)
 set ::clock_tree_built 1
 load_checkpoint 5_2_route.odb
 source $::env(FLOW_DIR)/scripts/clock_report.tcl
+source $::env(FLOW_DIR)/scripts/antennas.tcl
 
 set build   $::env(BUILD)
 set reports $build/reports
@@ -228,7 +229,7 @@ detailed_route -output_drc $reports/route_repair_drc.rpt -verbose 1
 # ----------------------------------------------------------------------------
 for {set round 1} {$round <= $::env(ANTENNA_ITERATIONS)} {incr round} {
   if {![check_antennas -report_file $reports/route_repair_antennas_$round.txt]} break
-  repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+  repair_antennas_fixed $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_route -output_drc $reports/route_repair_drc.rpt -verbose 1
 }
 check_antennas -report_file $reports/route_repair_antennas.txt
@@ -237,7 +238,10 @@ global_connect
 check_placement -verbose
 
 source $::env(FLOW_DIR)/scripts/spares.tcl
-spares_check route_repair
+if {[catch {spares_check route_repair} message]} {
+  write_db $build/5_3_repair_unchecked.odb
+  error $message
+}
 write_db $build/5_3_repair.odb
 
 # ----------------------------------------------------------------------------

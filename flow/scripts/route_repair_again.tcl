@@ -20,6 +20,7 @@ set_thread_count $::env(ROUTE_THREADS)
 set ::clock_tree_built 1
 load_checkpoint $repair_in.odb
 source $::env(FLOW_DIR)/scripts/clock_report.tcl
+source $::env(FLOW_DIR)/scripts/antennas.tcl
 
 set build   $::env(BUILD)
 set reports $build/reports
@@ -336,7 +337,7 @@ detailed_route -output_drc $reports/${repair_stage}_drc.rpt -verbose 1
 # ----------------------------------------------------------------------------
 for {set round 1} {$round <= $::env(ANTENNA_ITERATIONS)} {incr round} {
   if {![check_antennas -report_file $reports/${repair_stage}_antennas_$round.txt]} break
-  repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+  repair_antennas_fixed $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_route -output_drc $reports/${repair_stage}_drc.rpt -verbose 1
 }
 check_antennas -report_file $reports/${repair_stage}_antennas.txt
@@ -345,7 +346,10 @@ global_connect
 check_placement -verbose
 
 source $::env(FLOW_DIR)/scripts/spares.tcl
-spares_check $repair_stage
+if {[catch {spares_check $repair_stage} message]} {
+  write_db $build/${repair_out}_unchecked.odb
+  error $message
+}
 write_db $build/$repair_out.odb
 
 # ----------------------------------------------------------------------------
