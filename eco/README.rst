@@ -99,10 +99,178 @@ same folder from its variable ``eco`` and reads the ECO netlist
 (``1_synth.v``), database and GDS beside ``src/``. Another folder is given
 with ``-D eco=FOLDER``.
 
-4. Tests
+4. Layout change
+================
+
+The late change is made by ``flow/scripts/eco.tcl`` (``make eco``) on the
+base's final database, on the spare cells that the base carries
+(architecture, section 13). It changes connections and wires only. No cell
+is added, removed, moved, renamed or resized, and the fill stays as built,
+so both revisions share every base layer. ``final.tcl`` then writes the
+revision's final database and netlists, and its spare check compares the
+cells with the base's list but not their inputs.
+
+4.1 Connections
+---------------
+
+The register ``stopped`` is the spare flop of the island nearest the FIFO
+count register and keeps its name (``spare_<n>_flop``), because the frozen
+check matches cells by name. Its clock leaf and scan link stay as built.
+Its D takes the new stop, and its RESET_B the core reset net of a count
+register, through a reset buffer with room under the fanout limit of 8.
+The old stop logic is cut once. The stop net is taken off the old root
+gate, whose output then drives a new net ``spare_<n>_free_below_6`` that
+carries free < 6, and every other old gate stays connected.
+
+Because free < 6 holds at a count of 16, the rule reduces to
+
+::
+
+    stop = (free < 6) or (stopped and 9 <= count <= 15)
+
+The island's gates are connected as given in the following table, in
+which c[k] is the Q net of ``fifo_count[k]_reg``.
+
+=========  ===============================  ==========================
+Gate       Inputs                           Output
+=========  ===============================  ==========================
+``nor0``   c[1], c[0]                       not (c[1] or c[0])
+``inv0``   c[2]                             not c[2]
+``nand0``  ``inv0``, ``nor0``               c[2] or c[1] or c[0]
+``nand1``  c[3], ``nand0``                  not (c[3] and ``nand0``)
+``nor1``   ``nand1``, c[4]                  9 <= count <= 15
+``aoi0``   stopped, ``nor1``, free < 6      not stop
+``inv1``   ``aoi0``                         stop, on the stop net
+=========  ===============================  ==========================
+
+The term count >= 9, written c[4] or (c[3] and (c[2] or c[1] or c[0])),
+does not serve. The RTL counts free entries in five bits, so counts of 17
+to 31 wrap to large free counts and stop nothing, while that term stops at
+them once stopped. Those counts cannot occur, but an equivalence check
+that pairs the registers sees them. The script evaluates the connected
+gates by their Liberty functions for all 32 counts in both states, at the
+stop net, at the buffered stop net and at the flop's D, and fails on any
+state that breaks the rule. Every other input of the island stays on its
+ties, and the gates used and the tie nets keep dont_touch.
+
+4.2 Routing
+-----------
+
+Only the nets whose pins changed are routed, tie nets that lost loads
+among them, and every other wire is held as built (design review, DR-16).
+The patched database is written as a DEF, which a scratch OpenROAD
+session reads. There every other signal net becomes special, with each
+segment and via of its wire as a special box of shape COREWIRE, which the
+detailed router keeps as drawn. A box of shape NONE it extends by half its
+width at each end, which showed as spacing markers against the held
+wires. global_route and detailed_route then route the changed nets, and
+their routing statements are read from the scratch session's DEF and
+encoded into the patched database as the DEF reader encodes them, because
+read_def -incremental reads no NETS section. A router marker on a changed
+net fails the change.
+
+Antenna ratios on the changed nets are met by the router's choice of
+layers. If one changed net breaks a ratio, the island's diode is moved
+onto it from its tie net and both nets are routed again.
+
+4.3 Checks
+----------
+
+The checks of the script are given in the following table. Each fails the
+script. ECO_NEGATIVE makes the deliberate bad change in the last column.
+
+=================  ===========================================  ==============================
+Check              Fails on                                     ``ECO_NEGATIVE``
+=================  ===========================================  ==============================
+Instances          An instance whose name, master, location,    ``instance``: ``buf0`` moved
+                   orientation or status differs from the       one site
+                   base, fill included
+Logic              A state of count and stopped that breaks     ``logic``: the term count >= 9
+                   the rule                                     above, through ``mux0``
+Fanout             A changed net over MAX_FANOUT loads
+Held wires         A net outside the changed ones whose         ``held``: the spare flop's scan
+                   encoded wire differs from the base's         enable net routed as well
+Antennas           A net with a violation that the base's       ``antenna``: a dangling 1 mm
+                   check_antennas did not report                Metal1 wire on a gate pin
+Router markers     A marker on a changed net
+Clock, scan,       A change to the tree's cells or sinks, to
+outline            the scan chains, or to die, core or pins
+=================  ===========================================  ==============================
+
+A deliberate change is run into a folder of its own, for example
+``make eco BUILD_ECO=build/efg_eco_held ECO_NEGATIVE=held``, since the
+script writes its reports before it fails.
+
+4.4 Reports
+-----------
+
+The reports in ``$(BUILD_ECO)/reports`` are given in the following table.
+The scratch session's DEFs, router report and log stand in
+``$(BUILD_ECO)/eco_route``.
+
+=========================  ====================================================
+Report                     Content
+=========================  ====================================================
+``eco_summary.txt``        Island and its distance from the count register
+                           (design review, DR-18), cells used, instances
+                           changed, nets with changed pins and wires, held
+                           nets changed, router markers, antenna nets
+``eco_changes.txt``        Pins taken off and put on each changed net, and the
+                           nets with changed wires
+``eco_timing.txt``         Worst slack at slow and fast on placement
+                           parasitics, base against change, through the stop
+                           driver, through the spare gates and into the flop
+``scan_chains.txt``        Scan chains traced from the database, one line a
+                           chain, for ``tb/gate/scan_shift.py``
+``eco_base_antennas.txt``  check_antennas on the base and on the change
+``eco_antennas.txt``
+=========================  ====================================================
+
+4.5 Trials
+----------
+
+The routing procedures were tried on the OpenROAD flow's gcd example for
+IHP SG13G2 (1,908 instances, 430 nets), with one gate input moved onto a
+nearby net. The two changed nets were routed in 8 s on one thread with no
+router marker, the other 428 wires stayed as they were, no instance
+changed, and check_antennas found no violation before or after. Routing a
+third net along with them, as ``ECO_NEGATIVE=held`` does, showed as one
+held net changed. Every wire of that example, encoded again from its DEF,
+gave the router's own encoding for all 430 nets. A dangling 1 mm Metal1
+wire on a NAND2 input gave an antenna ratio of 662 against 200.
+
+The script was tried on the placed database of the base with its islands
+(3_2_place.odb, 56,623 instances, no wires yet), on one thread. It took
+island 1, 14.2 um from the count register, changed the pins of 18 nets
+with at most 8 loads on any, changed no instance, and all 64 states gave
+the rule. The scan chains it traced equal the base's list, and
+``spares_check final`` with ``SPARE_CONNECTIONS=0`` passed on its output.
+With routing, from a copy of the script that leaves out the check of the
+base's antennas (the placed database has no wires to check), the scratch
+session routed the 18 nets in 51 s with no router marker. The reset net
+then broke an antenna ratio, the island's diode was moved onto it, and
+after the second route check_antennas found no violation. 17 nets had
+changed wires and no other net, and the run took 180 s. The deliberate bad
+changes failed as given in the following table.
+
+==================  ==========================================================
+``ECO_NEGATIVE``    Failure
+==================  ==========================================================
+``logic``           45 states break the rule, the first at a count of 17
+                    while stopped
+``instance``        ``spare_1_buf0`` moved by 0.48 um and no longer FIRM
+``held``            The wire of ``net27023``, the spare flop's scan enable,
+                    changed
+``antenna``         New antenna violations on ``scan_spare_1_flop_Q``, which
+                    carries the dangling wire, and on the reset net, whose
+                    diode this switch leaves out
+MAX_FANOUT=7        ``fifo_count[2]`` has 8 loads
+==================  ==========================================================
+
+5. Tests
 ========
 
-4.1 Runs
+5.1 Runs
 --------
 
 The runs that cover the late change are given in the following table. The
@@ -149,7 +317,7 @@ The output FIFO's own assertions (no more than 16 words, no push into a
 full store) are checked in every run of the top bench, since Verilator
 checks assertions unless told not to.
 
-4.2 Failing inputs
+5.2 Failing inputs
 ------------------
 
 Each check was run once on an input that must fail it, with the results in
@@ -172,7 +340,7 @@ Stop a cycle late       Stop taken from the flip-flop: ``a_no_overflow`` fails i
 No backpressure         ``+case=workload +levels`` fails with every count 0
 ======================  ============================================================
 
-5. Figures
+6. Figures
 ==========
 
 The bench figures of both revisions are given in the following table. The
@@ -202,7 +370,7 @@ Case                     Base    Late change
 ``hysteresis``           15,963  15,971
 =======================  ======  ===========
 
-6. Sign-off
+7. Sign-off
 ===========
 
 ``signoff run signoff/efg_eco.toml --only lock,design,bench`` passes on the
@@ -213,15 +381,12 @@ holds bit 2 of the free count at 0 in ``efg_issue_stop`` is caught by
 ``+test=backpressure``.
 
 The ``[frozen]`` table compares the ECO database with the base database
-and keeps its ports, pins, pin order, outline, clock tree and placement,
-which holds the macros. The new flip-flop is excepted. The table was tried
-on a copy of the base database with one flip-flop of that name added by
-hand on a ``core_clk`` leaf. ``--only frozen`` passed with
-``cells_added=1``, and failed on ``clock_tree`` with the exception taken
-out. A start cell that the change script removes or moves also fails
-placement, and must then be added to ``except`` with its reason. The other
-checks of the netlist and layout were not run, because no ECO database
-exists yet.
+and keeps its ports, pins, pin order, outline, clock tree, placement and
+base layers, with no cell excepted, because the change adds, removes and
+moves no cell and leaves the fill as built. The register ``stopped`` keeps
+the spare flop's name (design review, DR-15), so placement and the clock
+tree find it where the base put it. The table has not been run yet,
+because no routed base with spare islands exists yet.
 
 Without ``-D eco=``, the configuration reads ``build/efg_eco/src``, which
 ``make -f eco/eco.mk eco-copy`` (or the Makefile's own target) writes.

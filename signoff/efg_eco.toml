@@ -18,10 +18,8 @@ gds   = "$eco/6_final.gds"
 
 [frozen]
 start  = "build/efg/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_issue.u_issue_stop.stopped_reg",
-          "_084320_", "_084319_", "_084311_", "_084307_", "_084315_", "_084313_"]
-reason = "the late change is a script on the routed base database, whose outline, pins, macros and clock tree stay as built; placement holds every other cell; the new flop joins an existing clock leaf, the six cells of the old stop logic of run r19 are removed, and fill is lifted round the new cells and put back"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+reason = "the late change reconnects spare cells of the base and routes only the changed nets, so every cell, the fill and the clock tree stay as built and both revisions share the base layers; the stopped register is a spare flop that keeps its name"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -1,25 +1,39 @@
 # ============================================================================
-# eco.tcl : functional change on the routed database
+# eco.tcl : metal-only late change on a spare island
 # ============================================================================
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/eco_route.tcl
 
-set base    $::env(ECO_BASE)
-set build   $::env(ECO_BUILD)
-set reports $build/reports
+set base     $::env(ECO_BASE)
+set build    $::env(ECO_BUILD)
+set reports  $build/reports
+set scratch  $build/eco_route
 file mkdir $reports
+
+# ECO_START reads another database (a placed one, with ECO_ROUTE=0), and
+# ECO_NEGATIVE makes one deliberate bad change, which must fail the script.
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set start_db [setting ECO_START $base/6_final.odb]
+set routing  [setting ECO_ROUTE 1]
+set negative [setting ECO_NEGATIVE none]
+if {$negative ni {none held antenna logic instance}} {
+  error "eco.tcl: ECO_NEGATIVE is none, held, antenna, logic or instance, not $negative"
+}
 set start_time [clock seconds]
-
-read_db $base/6_final.odb
-set db    [ord::get_db]
-set block [ord::get_db_block]
-
-# Module netlist and the names of its port nets (eco_synth.tcl)
-source $build/eco_module.tcl
 
 proc elapsed {step} {
   puts [format "eco.tcl: %-28s %5d s" $step [expr {[clock seconds] - $::start_time}]]
 }
 
+read_db $start_db
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Procs
+# ----------------------------------------------------------------------------
 proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
@@ -34,7 +48,7 @@ proc distance {a b} {
 }
 
 proc placement_of {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
 
 proc is_buffer {inst} {
@@ -49,34 +63,57 @@ proc loads {net} {
   return [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
 }
 
-# ----------------------------------------------------------------------------
-# Proc: clock port behind a clock pin, through buffers and clock gates
-# ----------------------------------------------------------------------------
-proc clock_root {net} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[is_buffer $inst]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      break
+proc output_term {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
     }
   }
-  return ""
+  error "eco.tcl: [$inst getName] has no output"
+}
+
+proc instances {} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set found [$inst getName] [placement_of $inst]
+  }
+  return $found
+}
+
+# Pins of every net, ports included
+proc net_pins {} {
+  set found [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set pins [lmap term [$net getITerms] {string cat [[$term getInst] getName]/[[$term getMTerm] getName]}]
+    lappend pins {*}[lmap bterm [$net getBTerms] {string cat port/[$bterm getName]}]
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+proc instance_changes {before} {
+  set after [instances]
+  set found {}
+  dict for {name old} $before {
+    if {![dict exists $after $name]} {
+      lappend found "$name removed"
+    } elseif {[dict get $after $name] ne $old} {
+      lappend found "$name was $old, is [dict get $after $name]"
+    }
+  }
+  dict for {name new} $after {
+    if {![dict exists $before $name]} {
+      lappend found "$name added ($new)"
+    }
+  }
+  return $found
 }
 
 # ----------------------------------------------------------------------------
 # Proc: clock trees from their ports
 # ----------------------------------------------------------------------------
 # Tree cells are buffers, inverters, delay cells and clock gates; every
-# other load is a sink. Returns the cells with their places and the sinks
-# of each tree net.
+# other load is a sink.
 proc clock_tree {ports} {
   set block [ord::get_db_block]
   set cells [dict create]
@@ -188,6 +225,9 @@ proc scan_chains {} {
     }
     lappend chains $line
   }
+  if {![llength $chains]} {
+    error "eco.tcl: no scan_in port"
+  }
   return $chains
 }
 
@@ -215,6 +255,9 @@ proc outline {} {
 # Proc: nets in a check_antennas report
 # ----------------------------------------------------------------------------
 proc antenna_nets {report} {
+  if {![file exists $report]} {
+    error "eco.tcl: no antenna report $report"
+  }
   set names {}
   set file [open $report]
   while {[gets $file line] >= 0} {
@@ -227,35 +270,95 @@ proc antenna_nets {report} {
 }
 
 # ----------------------------------------------------------------------------
-# Proc: wire signatures, to count the nets that routing changes
+# Proc: logic value of a net from the count bits and the stopped flop
 # ----------------------------------------------------------------------------
-proc wire_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      dict set signatures [$net getName] [list [$wire length] [$wire count]]
+# Each cell is evaluated by its Liberty function, back from the net to the
+# nets whose values are given. Any register or undriven net on the way fails.
+proc pin_function {master pin} {
+  global pin_functions
+  set key $master/$pin
+  if {![dict exists $pin_functions $key]} {
+    set ports [get_lib_pins */$key]
+    if {![llength $ports]} {
+      error "eco.tcl: no Liberty pin $key"
+    }
+    dict set pin_functions $key [string map {* && + ||} [[lindex $ports 0] function]]
+  }
+  return [dict get $pin_functions $key]
+}
+set pin_functions [dict create]
+
+proc logic_value {net} {
+  global logic_known logic_cache
+  set name [$net getName]
+  if {[dict exists $logic_known $name]} {
+    return [dict get $logic_known $name]
+  }
+  if {[dict exists $logic_cache $name]} {
+    return [dict get $logic_cache $name]
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "eco.tcl: net $name of the stop logic has no driver"
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock]} {
+    error "eco.tcl: the stop logic reads $name from [$inst getName], which is neither a count register nor the stopped flop"
+  }
+  set values {}
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal]} continue
+    if {[$term getNet] eq "NULL"} {
+      error "eco.tcl: [$inst getName]/[[$term getMTerm] getName] in the stop logic is not connected"
+    }
+    lappend values [list [[$term getMTerm] getName] [logic_value [$term getNet]]]
+  }
+  set mapping {}
+  foreach pair [lsort -command {apply {{a b} {expr {[string length [lindex $b 0]] - [string length [lindex $a 0]]}}}} $values] {
+    lappend mapping {*}$pair
+  }
+  set value [expr [string map $mapping [pin_function [$master getName] [[$driver getMTerm] getName]]]]
+  dict set logic_cache $name $value
+  return $value
+}
+
+# Nets that break the rule, over every count and stopped state. The rule
+# takes free entries in five bits, as the RTL does, so counts over 16 wrap
+# to large free counts and stop nothing.
+set fifo_depth  16
+set stop_free   6
+set resume_free 8
+proc rule_misses {nets hysteresis} {
+  global logic_known logic_cache count_nets stopped_net fifo_depth stop_free resume_free
+  set misses {}
+  for {set count 0} {$count < 32} {incr count} {
+    foreach stopped [expr {$hysteresis ? {0 1} : {0}}] {
+      set logic_known [dict create]
+      for {set k 0} {$k < 5} {incr k} {
+        dict set logic_known [[lindex $count_nets $k] getName] [expr {($count >> $k) & 1}]
+      }
+      if {$hysteresis} {
+        dict set logic_known [$stopped_net getName] $stopped
+      }
+      set logic_cache [dict create]
+      set free [expr {($fifo_depth - $count) & 31}]
+      set expected [expr {$free < $stop_free || ($stopped && $free < $resume_free)}]
+      foreach net $nets {
+        if {[logic_value $net] != $expected} {
+          lappend misses "count $count stopped $stopped: [$net getName] is [logic_value $net], the rule gives $expected"
+        }
+      }
     }
   }
-  return $signatures
+  return $misses
 }
 
 # ============================================================================
 # Base database
 # ============================================================================
-set physical_only {}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP} || [string match ENDCAP* [$master getType]]} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [placement_of $inst]
-}
+set before_instances [instances]
+set before_pins [net_pins]
 set outline_before [outline]
 
 set ::clock_tree_built 1
@@ -271,10 +374,157 @@ foreach clock [all_clocks] {
 lassign [clock_tree $clock_ports] tree_before sinks_before
 set chains_before [scan_chains]
 
-check_antennas -report_file $reports/eco_base_antennas.txt
-set antenna_before [antenna_nets $reports/eco_base_antennas.txt]
+if {$routing} {
+  set wires_before [wire_signatures]
+  check_antennas -report_file $reports/eco_base_antennas.txt
+  set antenna_before [antenna_nets $reports/eco_base_antennas.txt]
+}
+elapsed "base read"
 
-set wires_before [wire_signatures]
+# ----------------------------------------------------------------------------
+# Count register and old stop logic
+# ----------------------------------------------------------------------------
+set count_registers {}
+set count_nets {}
+for {set k 0} {$k < 5} {incr k} {
+  set register [$block findInst [db_name "$::env(ECO_COUNT)\[$k\]_reg"]]
+  if {$register eq "NULL" || [[$register findITerm Q] getNet] eq "NULL"} {
+    error "eco.tcl: no count register $::env(ECO_COUNT)\[$k\]_reg with a Q net"
+  }
+  lappend count_registers $register
+  lappend count_nets [[$register findITerm Q] getNet]
+}
+if {[$block findInst [db_name "$::env(ECO_COUNT)\[5\]_reg"]] ne "NULL"} {
+  error "eco.tcl: the count register $::env(ECO_COUNT) has more than five bits"
+}
+
+# The stop net of the settings may be behind buffers that repair added; the
+# net that the root gate drives is the one that is cut.
+set named_stop [$block findNet $::env(STOP_NET)]
+if {$named_stop eq "NULL" || [$named_stop getFirstOutput] eq "NULL"} {
+  error "eco.tcl: no driven stop net $::env(STOP_NET)"
+}
+set root [[$named_stop getFirstOutput] getInst]
+while {[is_buffer $root]} {
+  set driver [[[$root findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "eco.tcl: the stop net is driven by a buffer without an input"
+  }
+  set root [$driver getInst]
+}
+set stop_net [[output_term $root] getNet]
+set root_pin [[[output_term $root] getMTerm] getName]
+puts "eco.tcl: stop net [$stop_net getName], root gate [$root getName] ([[$root getMaster] getName])"
+
+set stopped_net ""
+set misses [rule_misses [list $stop_net $named_stop] 0]
+if {[llength $misses]} {
+  error "eco.tcl: the base's stop logic does not give stop below $stop_free free: [lindex $misses 0]"
+}
+
+# ----------------------------------------------------------------------------
+# Island
+# ----------------------------------------------------------------------------
+# The island nearest the count register, by the distance from the centre of
+# the five registers to the centre of the island's cells
+set spare_list $base/reports/spares.txt
+if {![file exists $spare_list]} {
+  error "eco.tcl: no spare list $spare_list"
+}
+set register_x 0
+set register_y 0
+foreach register $count_registers {
+  lassign [center $register] x y
+  incr register_x [expr {$x / 5}]
+  incr register_y [expr {$y / 5}]
+}
+set island ""
+set file [open $spare_list]
+while {[gets $file line] >= 0} {
+  if {[lindex $line 0] ne "island"} continue
+  lassign $line - kind n
+  set cells [lmap inst [$block getInsts] {expr {[string match spare_${n}_* [$inst getName]] ? $inst : [continue]}}]
+  if {![llength $cells]} {
+    error "eco.tcl: island $n of $spare_list has no cells in the database"
+  }
+  set island_x 0
+  set island_y 0
+  foreach inst $cells {
+    lassign [center $inst] x y
+    incr island_x [expr {$x / [llength $cells]}]
+    incr island_y [expr {$y / [llength $cells]}]
+  }
+  set reach [distance [list $register_x $register_y] [list $island_x $island_y]]
+  if {$island eq "" || $reach < $island_reach} {
+    set island $n
+    set island_kind $kind
+    set island_reach $reach
+  }
+}
+close $file
+if {$island eq ""} {
+  error "eco.tcl: $spare_list lists no island"
+}
+
+set spare [dict create]
+foreach name {flop mux0 buf0 nand0 nand1 nor0 nor1 aoi0 oai0 inv0 inv1 lo0 lo1 hi0 dio0} {
+  set inst [$block findInst spare_${island}_$name]
+  if {$inst eq "NULL"} {
+    error "eco.tcl: island $island has no spare_${island}_$name"
+  }
+  dict set spare $name $inst
+}
+set flop [dict get $spare flop]
+set stopped_net [[$flop findITerm Q] getNet]
+set tie_nets [lmap tie {lo0 lo1 hi0} {[output_term [dict get $spare $tie]] getNet}]
+foreach inst [dict values $spare] {
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] || [[$term getMTerm] getName] in {CLK SCD SCE}} continue
+    if {[$term getNet] ni $tie_nets} {
+      error "eco.tcl: [$inst getName]/[[$term getMTerm] getName] is not on a tie of its island"
+    }
+  }
+}
+puts [format "eco.tcl: island %d (%s), %.1f um from the count register" $island $island_kind \
+  [ord::dbu_to_microns $island_reach]]
+
+# ----------------------------------------------------------------------------
+# Reset net
+# ----------------------------------------------------------------------------
+# The reset net of a count register, or a net that a sibling buffer drives
+# from the same source, with room under the library's fanout limit
+# (MAX_FANOUT); the one with the fewest loads wins.
+proc load_count {net} {
+  return [expr {[llength [loads $net]] + [llength [$net getBTerms]]}]
+}
+set candidates [dict create]
+foreach register $count_registers {
+  set candidate [[$register findITerm RESET_B] getNet]
+  if {$candidate eq "NULL"} continue
+  dict set candidates [$candidate getName] $candidate
+  set source_driver [$candidate getFirstOutput]
+  if {$source_driver eq "NULL" || ![string match sg13g2_buf_* [[[$source_driver getInst] getMaster] getName]]} continue
+  set source [[[$source_driver getInst] findITerm A] getNet]
+  foreach term [loads $source] {
+    set inst [$term getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set sibling [[$inst findITerm X] getNet]
+    if {$sibling ne "NULL"} {
+      dict set candidates [$sibling getName] $sibling
+    }
+  }
+}
+set reset_net ""
+dict for {name net} $candidates {
+  set count [load_count $net]
+  if {$count < $::env(MAX_FANOUT) && ($reset_net eq "" || $count < $reset_loads)} {
+    set reset_net $net
+    set reset_loads $count
+  }
+}
+if {$reset_net eq ""} {
+  error "eco.tcl: no reset net of the count registers, or of a sibling buffer, has room under the fanout limit"
+}
 
 # ----------------------------------------------------------------------------
 # Timing ahead of the change
@@ -287,735 +537,300 @@ proc worst_through {pins corner delay} {
   return [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
 }
 
-proc output_pins {inst} {
-  return [get_pins [lmap term [$inst getITerms] {
-    expr {[$term isOutputSignal] ? "[$inst getName]/[[$term getMTerm] getName]" : [continue]}}]]
+proc worst_to {pins corner delay} {
+  set paths [find_timing_paths -to $pins -path_delay $delay -corner $corner]
+  return [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
 }
-
-elapsed "base read"
-
-# ============================================================================
-# Module netlist
-# ============================================================================
-set cells {}
-set inputs {}
-set outputs {}
-set file [open $build/eco_module.blif]
-while {[gets $file line] >= 0} {
-  set words [regexp -all -inline {\S+} $line]
-  switch -- [lindex $words 0] {
-    .inputs  { lappend inputs {*}[lrange $words 1 end] }
-    .outputs { lappend outputs {*}[lrange $words 1 end] }
-    .subckt  {
-      set pins {}
-      foreach pair [lrange $words 2 end] {
-        lappend pins {*}[split $pair =]
-      }
-      lappend cells [list [lindex $words 1] "" $pins]
-    }
-    .cname   { lset cells end 1 [lindex $words 1] }
-    .names   { error "eco.tcl: module netlist holds logic outside cells: $line" }
-    .gate    { error "eco.tcl: module netlist holds logic outside cells: $line" }
-  }
-}
-close $file
-
-# Clock and reset nets of the module are those on its flops' pins.
-set clock_input ""
-set reset_input ""
-foreach cell $cells {
-  lassign $cell type name pins
-  if {[dict exists $pins CLK]} {
-    set clock_input [dict get $pins CLK]
-  }
-  if {[dict exists $pins RESET_B]} {
-    set reset_input [dict get $pins RESET_B]
-  }
-}
-
-# Names of a port bit's net, from the top down
-proc port_names {bit} {
-  global eco_port_names
-  regexp {^([^\[]+)(.*)$} $bit -> port index
-  return [lmap name [dict get $eco_port_names $port] {string cat $name $index}]
-}
-
-# A port bit in the database, by the first of its names that is found there
-proc port_net {bit} {
-  foreach name [port_names $bit] {
-    set net [[ord::get_db_block] findNet [db_name $name]]
-    if {$net ne "NULL"} {
-      return $net
-    }
-  }
-  return "NULL"
-}
-
-set input_nets [dict create]
-foreach bit $inputs {
-  if {$bit in [list $clock_input $reset_input]} continue
-  set net [port_net $bit]
-  if {$net eq "NULL"} {
-    error "eco.tcl: no net in the database for input $bit ([port_names $bit])"
-  }
-  dict set input_nets $bit $net
-}
-
-# ============================================================================
-# Old stop logic
-# ============================================================================
-# The output net keeps its RTL name unless the flow removed the buffer that
-# carried it. The base's synthesized netlist then names the cell that drove
-# it, through the buffers.
-proc base_driver {netlist names} {
-  set aliases [dict create]
-  set drivers [dict create]
-  set file [open $netlist]
-  set cell ""
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*assign\s+\\?(\S+)\s*=\s*\\?(\S+)\s*;} $line -> left right]} {
-      dict set aliases $left $right
-    } elseif {[regexp {^\s*(sg13g2_\w+)\s+\\?(\S+)\s*\($} $line -> type name]} {
-      set cell [list $type $name {}]
-    } elseif {$cell ne "" && [regexp {^\s*\.(\w+)\(\\?([^ )]+) ?\),?$} $line -> pin net]} {
-      lset cell 2 [concat [lindex $cell 2] [list $pin $net]]
-      if {$pin in {X Y}} {
-        dict set drivers $net $cell
-      }
-    }
-  }
-  close $file
-  foreach name $names {
-    for {set depth 0} {$depth < 8 && [dict exists $aliases $name]} {incr depth} {
-      set name [dict get $aliases $name]
-    }
-    for {set depth 0} {$depth < 32 && [dict exists $drivers $name]} {incr depth} {
-      lassign [dict get $drivers $name] type cell pins
-      if {![string match sg13g2_buf_* $type]} {
-        return $cell
-      }
-      set name [dict get $pins A]
-    }
-  }
-  return ""
-}
-
-set output_bit [lindex $outputs 0]
-if {[llength $outputs] != 1} {
-  error "eco.tcl: the module has [llength $outputs] outputs, this script replaces one"
-}
-set stop_net [port_net $output_bit]
-if {$stop_net ne "NULL"} {
-  set root [[$stop_net getFirstOutput] getInst]
-  while {[is_buffer $root]} {
-    set root [[[$root findITerm A] getNet] getFirstOutput]
-    if {$root eq "NULL"} {
-      error "eco.tcl: $output_bit is driven by a buffer without an input"
-    }
-    set root [$root getInst]
-  }
-} else {
-  set name [base_driver $base/1_synth.v [port_names $output_bit]]
-  if {$name eq ""} {
-    error "eco.tcl: no driver of $output_bit in $base/1_synth.v"
-  }
-  set root [$block findInst [db_name $name]]
-  if {$root eq "NULL"} {
-    error "eco.tcl: $name, the driver of $output_bit in the base netlist, is not in the database"
-  }
-}
-set stop_net ""
-foreach term [$root getITerms] {
-  if {[$term isOutputSignal]} {
-    set stop_net [$term getNet]
-  }
-}
-puts "eco.tcl: $output_bit is [$stop_net getName], driven by [$root getName]"
-set stop_loads [lsort [lmap term [loads $stop_net] {expr {"[[$term getInst] getName]/[[$term getMTerm] getName]"}}]]
 
 set timing_before [dict create]
 foreach {corner delay} {slow max slow min fast max fast min} {
   dict set timing_before $corner $delay [list [format %.3f [sta::worst_slack -corner $corner -$delay]] \
-    [worst_through [output_pins $root] $corner $delay]]
+    [worst_through [get_pins [$root getName]/$root_pin] $corner $delay]]
 }
-
-# Cone from the module's inputs to the stop net
-set boundary [lmap net [dict values $input_nets] {$net getName}]
-set cone [dict create [$root getName] $root]
-set todo [list $root]
-while {[llength $todo]} {
-  set inst [lindex $todo end]
-  set todo [lrange $todo 0 end-1]
-  foreach term [$inst getITerms] {
-    if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
-    set net [$term getNet]
-    if {[$net getName] in $boundary || [$net getSigType] in {POWER GROUND}} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "eco.tcl: the stop logic reads [$net getName], which has no driver"
-    }
-    set source [$driver getInst]
-    set master [$source getMaster]
-    if {[string match sg13g2_tie* [$master getName]]} continue
-    if {[$master isSequential] || [$master isBlock]} {
-      error "eco.tcl: the stop logic reads [$net getName] from [$source getName], not a module input"
-    }
-    if {![dict exists $cone [$source getName]]} {
-      dict set cone [$source getName] $source
-      lappend todo $source
-    }
-  }
-}
-
-# Cells whose every load lies in the removed part go; shared cells stay.
-set removed [dict create [$root getName] $root]
-set changed 1
-while {$changed} {
-  set changed 0
-  dict for {name inst} $cone {
-    if {[dict exists $removed $name]} continue
-    set own 1
-    foreach term [$inst getITerms] {
-      if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
-      if {[llength [[$term getNet] getBTerms]]} {
-        set own 0
-      }
-      foreach load [loads [$term getNet]] {
-        if {![dict exists $removed [[$load getInst] getName]]} {
-          set own 0
-        }
-      }
-    }
-    if {$own} {
-      dict set removed $name $inst
-      set changed 1
-    }
-  }
-}
-puts "eco.tcl: old stop logic of [dict size $cone] cells, [dict size $removed] only serve the stop"
-
-# FIFO count register: its reset goes to the new flops. The reset net of a
-# count register, or a net that a sibling buffer drives from the same
-# source, is taken if it has room under the library's fanout limit
-# (MAX_FANOUT); the one with the fewest loads wins. On the r20b base the
-# first count register's reset net had eight loads already, and the new
-# flop made nine (sign-off's fanout check, run r20b).
-proc load_count {net} {
-  set count 0
-  foreach term [$net getITerms] {
-    if {[$term getIoType] eq "INPUT"} {
-      incr count
-    }
-  }
-  return [expr {$count + [llength [$net getBTerms]]}]
-}
-set reset_net ""
-set candidates {}
-dict for {bit net} $input_nets {
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential]} {
-    set reset_term [[$driver getInst] findITerm RESET_B]
-    if {$reset_term ne "NULL" && [$reset_term getNet] ne "NULL"} {
-      set candidate [$reset_term getNet]
-      dict set candidates [$candidate getName] [list $candidate [$driver getInst]]
-      set source_driver [$candidate getFirstOutput]
-      if {$source_driver ne "NULL" && [string match sg13g2_buf_* [[[$source_driver getInst] getMaster] getName]]} {
-        set source [[[$source_driver getInst] findITerm A] getNet]
-        foreach term [$source getITerms] {
-          set inst [$term getInst]
-          if {[$term getIoType] ne "INPUT" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-          set sibling [[$inst findITerm X] getNet]
-          if {$sibling ne "NULL"} {
-            dict set candidates [$sibling getName] [list $sibling [$driver getInst]]
-          }
-        }
-      }
-    }
-  }
-}
-set fewest ""
-dict for {name entry} $candidates {
-  set loads [load_count [lindex $entry 0]]
-  if {$loads < $::env(MAX_FANOUT) && ($fewest eq "" || $loads < $fewest)} {
-    set fewest $loads
-    lassign $entry reset_net count_register
-  }
-}
-if {$reset_input ne "" && $reset_net ne ""} {
-  puts "eco.tcl: reset net [$reset_net getName] with $fewest loads, of [dict size $candidates] candidates"
-}
-if {$reset_input ne "" && $reset_net eq ""} {
-  error "eco.tcl: no reset net of the count registers, or of a sibling buffer, has room under the fanout limit"
-}
+elapsed "objects found"
 
 # ============================================================================
 # Netlist change
 # ============================================================================
-# Nets whose pins change lose their wires before incremental routing.
-set_routing_layers -signal $::env(GRT_LAYERS) -clock $::env(GRT_LAYERS)
-foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
-  set_global_routing_layer_adjustment $layer $adjustment
+# New stop = free < 6, or stopped and free < 8. Since free < 6 implies
+# free < 8, this is free < 6, or stopped and 9 <= count <= 15, and the
+# island's gates make the second term as nor(nand(count[3], count[2] |
+# count[1] | count[0]), count[4]). The term that c4 | c3 & (c2 | c1 | c0)
+# would give also stops at counts 17 to 31, where the RTL's five-bit free
+# count wraps and stops nothing. Inputs: count bit k, the stopped flop, the
+# old term, or another cell's output.
+set logic {
+  nor0  A   count1
+  nor0  B   count0
+  inv0  A   count2
+  nand0 A   inv0
+  nand0 B   nor0
+  nand1 A   count3
+  nand1 B   nand0
+  nor1  A   nand1
+  nor1  B   count4
+  aoi0  A1  stopped
+  aoi0  A2  nor1
+  aoi0  B1  free_below_6
+  inv1  A   aoi0
 }
-global_route -start_incremental
-elapsed "incremental routing open"
+set stop_driver inv1
+if {$negative eq "logic"} {
+  set logic {
+    nor0  A   count1
+    nor0  B   count0
+    inv0  A   count2
+    nand0 A   inv0
+    nand0 B   nor0
+    aoi0  A1  count3
+    aoi0  A2  nand0
+    aoi0  B1  count4
+    inv1  A   aoi0
+    mux0  A0  free_below_6
+    mux0  A1  inv1
+    mux0  S   stopped
+  }
+  set stop_driver mux0
+}
 
-set touched [dict create]
-proc touch {net} {
-  global touched
-  if {$net ne "NULL" && $net ne "" && [$net getSigType] ni {POWER GROUND}} {
-    dict set touched [$net getName] 1
+set used [lsort -unique [concat flop $stop_driver [lmap {cell pin source} $logic {set cell}]]]
+foreach name $used {
+  [dict get $spare $name] setDoNotTouch 0
+}
+foreach net $tie_nets {
+  $net setDoNotTouch 0
+}
+
+# The one cut in the old logic: its root gate drives the old term alone.
+set free_below_6 [odb::dbNet_create $block spare_${island}_free_below_6]
+[output_term $root] connect $free_below_6
+
+proc source_net {source} {
+  global count_nets stopped_net free_below_6 spare island block
+  if {[regexp {^count([0-4])$} $source -> k]} {
+    return [lindex $count_nets $k]
+  }
+  switch -- $source {
+    stopped      { return $stopped_net }
+    free_below_6 { return $free_below_6 }
+  }
+  set term [output_term [dict get $spare $source]]
+  if {[$term getNet] in [list "NULL" {*}$::tie_nets]} {
+    $term connect [odb::dbNet_create $block spare_${island}_${source}_[string tolower [[$term getMTerm] getName]]]
+  }
+  return [$term getNet]
+}
+
+set connections {}
+foreach {cell pin source} $logic {
+  lappend connections [list [dict get $spare $cell] $pin [source_net $source]]
+}
+[output_term [dict get $spare $stop_driver]] connect $stop_net
+lappend connections [list $flop D $stop_net] [list $flop RESET_B $reset_net]
+foreach connection $connections {
+  lassign $connection inst pin net
+  [$inst findITerm $pin] connect $net
+}
+
+foreach name $used {
+  if {$name ne "flop"} {
+    [dict get $spare $name] setDoNotTouch 1
   }
 }
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
 
-# Old cells
-set anchor_x 0
-set anchor_y 0
-dict for {name inst} $removed {
-  lassign [center $inst] x y
-  incr anchor_x [expr {$x / [dict size $removed]}]
-  incr anchor_y [expr {$y / [dict size $removed]}]
-  foreach term [$inst getITerms] {
-    touch [$term getNet]
+if {$negative eq "instance"} {
+  set buffer [dict get $spare buf0]
+  lassign [$buffer getLocation] x y
+  $buffer setPlacementStatus PLACED
+  $buffer setLocation [expr {$x + [ord::microns_to_dbu 0.48]}] $y
+}
+elapsed "netlist change"
+
+# ----------------------------------------------------------------------------
+# Checks of the netlist change
+# ----------------------------------------------------------------------------
+set failures {}
+set moved [instance_changes $before_instances]
+if {[llength $moved]} {
+  error "eco.tcl: [llength $moved] instances differ from the base, first: [lindex $moved 0]"
+}
+
+set misses [rule_misses [list $stop_net $named_stop [[$flop findITerm D] getNet]] 1]
+if {[llength $misses]} {
+  error "eco.tcl: [llength $misses] states break the stop rule, first: [lindex $misses 0]"
+}
+set misses [rule_misses [list $free_below_6] 0]
+if {[llength $misses]} {
+  error "eco.tcl: the old term breaks free < $stop_free: [lindex $misses 0]"
+}
+
+set after_pins [net_pins]
+set changed {}
+foreach name [lsort -unique [concat [dict keys $before_pins] [dict keys $after_pins]]] {
+  set old [expr {[dict exists $before_pins $name] ? [dict get $before_pins $name] : {}}]
+  set new [expr {[dict exists $after_pins $name] ? [dict get $after_pins $name] : {}}]
+  if {$old ne $new} {
+    lappend changed $name
   }
 }
-dict for {name inst} $removed {
-  odb::dbInst_destroy $inst
-}
-foreach name [dict keys $touched] {
+set fanout_high 0
+foreach name $changed {
   set net [$block findNet $name]
-  if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-    odb::dbNet_destroy $net
-    dict unset touched $name
+  if {$net eq "NULL"} {
+    error "eco.tcl: net $name was removed"
+  }
+  set fanout_high [expr {max($fanout_high, [load_count $net])}]
+  if {[load_count $net] > $::env(MAX_FANOUT)} {
+    lappend failures "net $name has [load_count $net] loads, over the limit of $::env(MAX_FANOUT)"
   }
 }
-
-# New nets: inputs and the output by their database nets, the rest by name
-set nets [dict merge $input_nets [dict create $output_bit $stop_net]]
-proc module_net {name} {
-  global nets eco_path block
-  if {![dict exists $nets $name]} {
-    set local [expr {[string match {$*} $name] ? "eco_net_[dict size $nets]" : $name}]
-    set full [db_name "$eco_path.$local"]
-    if {[$block findNet $full] ne "NULL"} {
-      error "eco.tcl: net $full exists already"
-    }
-    dict set nets $name [odb::dbNet_create $block $full]
-  }
-  return [dict get $nets $name]
-}
-
-set new_cells {}
-set flops {}
-set index 0
-foreach cell $cells {
-  lassign $cell type name pins
-  set master [$db findMaster $type]
-  if {[$master isSequential]} {
-    set type [regsub {^sg13g2_df} $type sg13g2_sdf]
-    set master [$db findMaster $type]
-    if {$master eq "NULL"} {
-      error "eco.tcl: no scan twin of [lindex $cell 0]"
-    }
-  }
-  if {$name eq "" || [string match {$*} $name]} {
-    set name "eco_cell_$index"
-  }
-  incr index
-  set full [db_name "$eco_path.$name"]
-  if {[$block findInst $full] ne "NULL"} {
-    error "eco.tcl: instance $full exists already"
-  }
-  set inst [odb::dbInst_create $block $master $full]
-  foreach {pin net} $pins {
-    if {$net eq $clock_input || $net eq $reset_input} continue
-    [$inst findITerm $pin] connect [module_net $net]
-    touch [module_net $net]
-  }
-  if {$reset_input ne "" && [dict exists $pins RESET_B]} {
-    [$inst findITerm RESET_B] connect $reset_net
-    touch $reset_net
-  }
-  lappend new_cells $inst
-  if {[$master isSequential]} {
-    lappend flops $inst
-  }
-}
-if {![llength $flops]} {
-  error "eco.tcl: the module netlist has no flop"
-}
-puts "eco.tcl: [llength $new_cells] new cells, [llength $flops] flops"
+puts "eco.tcl: [llength $changed] nets with changed pins"
 
 # ============================================================================
-# Placement
+# Routing of the changed nets
 # ============================================================================
-# Fill is taken out around the old stop logic, and the new cells are
-# legalized into the space with every other instance locked. The padding
-# holds for the new cells only, since the base was not placed with it.
-set window [ord::microns_to_dbu $::env(ECO_WINDOW)]
-set area_box [list [expr {$anchor_x - $window}] [expr {$anchor_y - $window}] \
-  [expr {$anchor_x + $window}] [expr {$anchor_y + $window}]]
-set fill_removed {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-  set box [$inst getBBox]
-  if {[$box xMax] <= [lindex $area_box 0] || [$box xMin] >= [lindex $area_box 2]
-      || [$box yMax] <= [lindex $area_box 1] || [$box yMin] >= [lindex $area_box 3]} continue
-  lappend fill_removed [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  odb::dbInst_destroy $inst
-}
+set rerouted {}
+set held_changed {}
+set antenna_new {}
+set markers "not routed"
+set diode_net ""
+if {$routing} {
+  set route_options [dict create \
+    lefs        [list $::env(TECH_LEF) $::env(CELL_LEF) $::env(SRAM_LEF)] \
+    threads     $::env(ROUTE_THREADS) \
+    grt_layers  $::env(GRT_LAYERS) \
+    adjustments $::env(ROUTE_ADJUSTMENT) \
+    layers      $::env(SIGNAL_LAYERS) \
+    iterations  $::env(ECO_DRT_ITERATIONS)]
 
-foreach inst $new_cells {
-  $inst setLocation $anchor_x $anchor_y
-  $inst setPlacementStatus PLACED
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || $inst in $new_cells} continue
-  lappend locked $inst
-  $inst setPlacementStatus LOCKED
-}
-set_placement_padding -global -left 1 -right 1
-detailed_placement -max_displacement [expr {2 * $::env(ECO_WINDOW)}]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-set_placement_padding -global -left 0 -right 0
-
-# Fill that filler_placement puts where it was before takes its old name.
-filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
-set lifted [dict create]
-foreach fill $fill_removed {
-  dict set lifted [lrange $fill 1 end] [lindex $fill 0]
-}
-set restored 0
-foreach inst [$block getInsts] {
-  if {![string match ECO_FILL_* [$inst getName]]} continue
-  set key [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $lifted $key]} {
-    $inst rename [dict get $lifted $key]
-    incr restored
-  }
-}
-global_connect
-check_placement -verbose
-puts "eco.tcl: [llength $fill_removed] fill cells lifted, $restored put back"
-elapsed "placement"
-
-# ============================================================================
-# Clock and scan of the new flops
-# ============================================================================
-# Leaves of the clock's ungated tree: nets reached from the port through
-# buffers alone, whose every load is a flop's clock pin. A net that feeds
-# the SRAM branch or a clock gate has another load, so it is no leaf.
-set clock_port [lindex [port_names $clock_input] 0]
-if {[$block findBTerm $clock_port] eq "NULL"} {
-  error "eco.tcl: the module clock $clock_input reaches no port ($clock_port)"
-}
-set leaves {}
-set frontier [list [[$block findBTerm $clock_port] getNet]]
-while {[llength $frontier]} {
-  set net [lindex $frontier end]
-  set frontier [lrange $frontier 0 end-1]
-  set leaf 1
-  foreach term [loads $net] {
-    set inst [$term getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      if {[[$inst findITerm X] getNet] ne "NULL"} {
-        lappend frontier [[$inst findITerm X] getNet]
-      }
-      set leaf 0
-    } elseif {[[$term getMTerm] getName] ne "CLK" || ![[$inst getMaster] isSequential]
-              || [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
-      set leaf 0
+  # Markers of the scratch route that name a changed net
+  proc route_markers {report nets} {
+    if {![file exists $report]} {
+      error "eco.tcl: no router report $report"
     }
-  }
-  if {$leaf && [llength [loads $net]]} {
-    lappend leaves $net
-  }
-}
-
-set leaf_report {}
-foreach flop $flops {
-  set best ""
-  foreach net $leaves {
-    set sinks [llength [loads $net]]
-    if {$sinks >= 8} continue
-    set reach ""
-    foreach term [$net getITerms] {
-      set length [distance [center $flop] [center [$term getInst]]]
-      if {$reach eq "" || $length < $reach} {
-        set reach $length
-      }
-    }
-    if {$best eq "" || $reach < $best} {
-      set best $reach
-      set chosen $net
-      set chosen_sinks $sinks
-    }
-  }
-  if {$best eq ""} {
-    error "eco.tcl: no ungated leaf of $clock_port with a free slot"
-  }
-  [$flop findITerm CLK] connect $chosen
-  touch $chosen
-  set leaf_driver [[$chosen getFirstOutput] getInst]
-  lappend leaf_report [format "%-40s leaf %s (driver %s, %d sinks before), %.2f um away" \
-    [$flop getName] [$chosen getName] [$leaf_driver getName] $chosen_sinks [ord::dbu_to_microns $best]]
-}
-
-# Scan: the link of a core chain that costs the least wire when the flop
-# is put into it
-set scan_report {}
-foreach flop $flops {
-  set here [center $flop]
-  set links {}
-  foreach inst [$block getInsts] {
-    if {![is_scan_flop $inst] || $inst in $flops} continue
-    set net [[$inst findITerm SCD] getNet]
-    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
-    set source [[$net getFirstOutput] getInst]
-    set upstream $source
-    while {[is_buffer $upstream]} {
-      set driver [[[$upstream findITerm A] getNet] getFirstOutput]
-      if {$driver eq "NULL"} break
-      set upstream [$driver getInst]
-    }
-    if {![is_scan_flop $upstream]} continue
-    set cost [expr {[distance [center $source] $here] + [distance $here [center $inst]]
-                    - [distance [center $source] [center $inst]]}]
-    lappend links [list $cost $inst $upstream $net]
-  }
-  set chosen ""
-  foreach link [lsort -integer -index 0 $links] {
-    lassign $link cost next previous net
-    set root_next [clock_root [[$next findITerm CLK] getNet]]
-    set root_previous [clock_root [[$previous findITerm CLK] getNet]]
-    if {$root_next eq $clock_port && $root_previous eq $clock_port} {
-      set chosen $link
-      break
-    }
-  }
-  if {$chosen eq ""} {
-    error "eco.tcl: no link between two $clock_port scan flops"
-  }
-  lassign $chosen cost next previous link_net
-  set enable [[$next findITerm SCE] getNet]
-  set q_net [[$flop findITerm Q] getNet]
-  [$flop findITerm SCD] connect $link_net
-  [$flop findITerm SCE] connect $enable
-  [$next findITerm SCD] disconnect
-  [$next findITerm SCD] connect $q_net
-  foreach net [list $link_net $enable $q_net] {
-    touch $net
-  }
-  lappend scan_report [list [$flop getName] [$previous getName] [$next getName] [ord::dbu_to_microns $cost]]
-}
-
-# ============================================================================
-# Changes against the base
-# ============================================================================
-proc changes {} {
-  global before physical_only
-  set block [ord::get_db_block]
-  set found [dict create added {} removed {} moved {} resized {}]
-  set seen [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    dict set seen $name 1
-    set now [placement_of $inst]
-    if {![dict exists $before $name]} {
-      dict lappend found added [list $name {*}$now]
-      continue
-    }
-    set old [dict get $before $name]
-    if {[lindex $old 0] ne [lindex $now 0]} {
-      dict lappend found resized [list $name {*}$now]
-    }
-    if {[lrange $old 1 end] ne [lrange $now 1 end]} {
-      dict lappend found moved [list $name {*}$now]
-    }
-  }
-  dict for {name old} $before {
-    if {![dict exists $seen $name]} {
-      dict lappend found removed [list $name {*}$old]
-    }
-  }
-  return $found
-}
-
-proc write_changes {found file} {
-  global physical_only
-  set out [open $file w]
-  set total 0
-  puts $out [format "%-10s %8s %8s %8s" change logic fill total]
-  dict for {kind entries} $found {
-    set fill [llength [lmap entry $entries {expr {[lindex $entry 1] in $physical_only ? 1 : [continue]}}]]
-    puts $out [format "%-10s %8d %8d %8d" $kind [expr {[llength $entries] - $fill}] $fill [llength $entries]]
-    incr total [llength $entries]
-  }
-  puts $out [format "%-10s %26d" total $total]
-  puts $out ""
-  dict for {kind entries} $found {
-    foreach entry $entries {
-      lassign $entry name master x y orient
-      puts $out [format "%-8s %-48s %-22s %10.3f %10.3f %s" $kind $name $master \
-        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $orient]
-    }
-  }
-  close $out
-  return $total
-}
-
-# Routing moves no cell, so the count is final here. A change past the
-# limit stops before any routing.
-set max_changes [expr {[info exists ::env(ECO_MAX_CHANGES)] ? $::env(ECO_MAX_CHANGES) : 200}]
-set total [write_changes [changes] $reports/eco_changes.txt]
-puts "eco.tcl: $total instances added, removed, moved or resized (limit $max_changes)"
-if {$total > $max_changes} {
-  error "eco.tcl: $total instance changes exceed the limit of $max_changes, see $reports/eco_changes.txt"
-}
-
-# ============================================================================
-# Incremental routing
-# ============================================================================
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco.tcl: [dict size $touched] nets to route"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-elapsed "global route"
-
-# Router markers that name a changed net or a new cell
-proc route_markers {report nets cells} {
-  set found {}
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-    set names {}
+    set total 0
     set ours 0
-    foreach source [regexp -all -inline {\S+} $sources] {
-      if {[regexp {^net:(.*)$} $source -> name]} {
-        lappend names $name
-        set ours [expr {$ours || [dict exists $nets $name]}]
-      } elseif {[regexp {^inst:(.*)$} $source -> name]} {
-        set ours [expr {$ours || [dict exists $cells $name]}]
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+      if {[regexp {^violation type} $line]} {
+        incr total
+      } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+        foreach source [regexp -all -inline {\S+} $sources] {
+          if {[regexp {^net:(.*)$} $source -> name] && $name in $nets} {
+            incr ours
+            break
+          }
+        }
       }
     }
+    close $file
+    return [list $total $ours]
+  }
+
+  set routed $changed
+  if {$negative eq "held"} {
+    lappend routed [[[$flop findITerm SCE] getNet] getName]
+  }
+  splice_wires [route_nets $routed $scratch $route_options]
+  lassign [route_markers $scratch/eco_route_drc.rpt $routed] markers ours
+  if {$ours} {
+    error "eco.tcl: $ours router markers on changed nets, see $scratch/eco_route_drc.rpt"
+  }
+  elapsed "routing"
+
+  check_antennas -report_file $reports/eco_antennas.txt
+  set antenna_new [lmap name [antenna_nets $reports/eco_antennas.txt] {expr {$name in $antenna_before ? [continue] : $name}}]
+
+  # The island's diode takes the one changed net that breaks an antenna
+  # ratio, and the two nets are routed again.
+  set diode [dict get $spare dio0]
+  if {[llength $antenna_new] == 1 && [lindex $antenna_new 0] in $changed && $negative ne "antenna"} {
+    set diode_net [$block findNet [lindex $antenna_new 0]]
+    set diode_tie [[$diode findITerm A] getNet]
+    $diode setDoNotTouch 0
+    $diode_tie setDoNotTouch 0
+    [$diode findITerm A] connect $diode_net
+    $diode setDoNotTouch 1
+    $diode_tie setDoNotTouch 1
+    if {[load_count $diode_net] > $::env(MAX_FANOUT)} {
+      lappend failures "net [$diode_net getName] has [load_count $diode_net] loads with the diode, over the limit of $::env(MAX_FANOUT)"
+    }
+    lappend changed [$diode_tie getName]
+    set changed [lsort -unique $changed]
+    set repaired [list [$diode_net getName] [$diode_tie getName]]
+    splice_wires [route_nets $repaired $scratch/diode $route_options]
+    lassign [route_markers $scratch/diode/eco_route_drc.rpt $repaired] markers ours
     if {$ours} {
-      lappend found $names
+      error "eco.tcl: $ours router markers on [join $repaired { and }], see $scratch/diode/eco_route_drc.rpt"
+    }
+    check_antennas -report_file $reports/eco_antennas.txt
+    set antenna_new [lmap name [antenna_nets $reports/eco_antennas.txt] {expr {$name in $antenna_before ? [continue] : $name}}]
+    elapsed "diode"
+  }
+
+  # A dangling 1 mm Metal1 wire on a gate pin of the island, toward the
+  # die's centre
+  if {$negative eq "antenna"} {
+    set term [[dict get $spare aoi0] findITerm A1]
+    set box [$term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set die [$block getDieArea]
+    set step [expr {$x > ([$die xMin] + [$die xMax]) / 2 ? -1 : 1}]
+    set encoder [odb::dbWireEncoder]
+    $encoder append [[$term getNet] getWire]
+    $encoder newPath [[$db getTech] findLayer Metal1] ROUTED
+    $encoder addPoint $x $y
+    $encoder addPoint [expr {$x + $step * [ord::microns_to_dbu 1000]}] $y
+    $encoder end
+    check_antennas -report_file $reports/eco_antennas.txt
+    set antenna_new [lmap name [antenna_nets $reports/eco_antennas.txt] {expr {$name in $antenna_before ? [continue] : $name}}]
+  }
+
+  if {[llength $antenna_new]} {
+    lappend failures "new antenna violations on [join $antenna_new { }]"
+  }
+
+  set wires_after [wire_signatures]
+  foreach name [lsort -unique [concat [dict keys $wires_before] [dict keys $wires_after]]] {
+    set old [expr {[dict exists $wires_before $name] ? [dict get $wires_before $name] : {}}]
+    set new [expr {[dict exists $wires_after $name] ? [dict get $wires_after $name] : {}}]
+    if {$old ne $new} {
+      lappend rerouted $name
+      if {$name ni $changed} {
+        lappend held_changed $name
+      }
     }
   }
-  close $file
-  return $found
+  if {[llength $held_changed]} {
+    lappend failures "wires of [llength $held_changed] held nets changed: [join [lrange $held_changed 0 9] { }]"
+  }
+  elapsed "antenna and wire checks"
 }
-
-proc router_marker_count {report} {
-  set file [open $report]
-  set count [regexp -all -line {^violation type} [read $file]]
-  close $file
-  return $count
-}
-
-# The router's first three passes route only the nets without wires. The
-# later passes repair markers, on every marker of the die, so their time
-# grows with the markers that the base already has.
-set added_cells [dict create]
-foreach entry [dict get [changes] added] {
-  dict set added_cells [lindex $entry 0] 1
-}
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(ECO_DRT_ITERATIONS)
-elapsed "detailed route"
-set markers [route_markers $reports/eco_route_drc.rpt $touched $added_cells]
-if {[llength $markers]} {
-  error "eco.tcl: [llength $markers] router markers on changed nets or new cells, see $reports/eco_route_drc.rpt"
-}
-
-check_antennas -report_file $reports/eco_antennas.txt
-set antenna_after [antenna_nets $reports/eco_antennas.txt]
-set antenna_new [lmap name $antenna_after {expr {$name in $antenna_before ? [continue] : $name}}]
-global_connect
 
 # ============================================================================
 # Checks against the base
 # ============================================================================
-set failures {}
+set moved [instance_changes $before_instances]
+if {[llength $moved]} {
+  lappend failures "[llength $moved] instances differ from the base, first: [lindex $moved 0]"
+}
 if {[outline] ne $outline_before} {
   lappend failures "die, core or pins differ from the base"
 }
 
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  if {[placement_of $inst] ne [dict get $before [$inst getName]]} {
-    lappend failures "macro [$inst getName] moved"
-  }
-}
-
 lassign [clock_tree $clock_ports] tree_after sinks_after
-if {[dict size $tree_after] != [dict size $tree_before]} {
-  lappend failures "clock tree has [dict size $tree_after] cells, the base [dict size $tree_before]"
-}
-dict for {name cell} $tree_before {
-  if {![dict exists $tree_after $name] || [dict get $tree_after $name] ne $cell} {
-    lappend failures "clock tree cell $name moved, resized or removed"
-  }
-}
-set flop_pins [lmap flop $flops {expr {"[$flop getName]/CLK"}}]
-dict for {net pins} $sinks_after {
-  set old [expr {[dict exists $sinks_before $net] ? [dict get $sinks_before $net] : {}}]
-  set extra [lmap pin $pins {expr {$pin in $old ? [continue] : $pin}}]
-  set lost [lmap pin $old {expr {$pin in $pins ? [continue] : $pin}}]
-  if {[llength $lost] || [llength [lmap pin $extra {expr {$pin in $flop_pins ? [continue] : $pin}}]]} {
-    lappend failures "clock net $net changed sinks beyond the new flops"
-  }
-}
-dict for {net pins} $sinks_before {
-  if {![dict exists $sinks_after $net]} {
-    lappend failures "clock net $net lost its sinks"
-  }
+if {$tree_after ne $tree_before || $sinks_after ne $sinks_before} {
+  lappend failures "clock tree cells or sinks differ from the base"
 }
 
-set new_names [lmap inst $new_cells {$inst getName}]
-set outside [lmap term [loads $stop_net] {
-  expr {[[$term getInst] getName] in $new_names ? [continue] : "[[$term getInst] getName]/[[$term getMTerm] getName]"}}]
-if {[lsort $outside] ne $stop_loads} {
-  lappend failures "the stop net [$stop_net getName] has other loads than in the base"
-}
-
-# The repair passes also reroute base nets at the base's own markers, as
-# the flow's routing stage does, so only the changed nets must stay clean.
-set antenna_changed [lmap name $antenna_new {expr {[dict exists $touched $name] ? $name : [continue]}}]
-if {[llength $antenna_changed]} {
-  lappend failures "antenna violations on changed nets [join $antenna_changed { }]"
-}
-
-set wires_after [wire_signatures]
-set rerouted 0
-foreach name [lsort -unique [concat [dict keys $wires_before] [dict keys $wires_after]]] {
-  if {![dict exists $wires_before $name] || ![dict exists $wires_after $name]
-      || [dict get $wires_before $name] ne [dict get $wires_after $name]} {
-    incr rerouted
-  }
-}
-
-# Every base chain must reappear with the new flops inserted.
 set chains_after [scan_chains]
-set chain_changes {}
-foreach old $chains_before new $chains_after {
-  set kept [lmap name $new {expr {[$block findInst $name] in $flops ? [continue] : $name}}]
-  if {$kept ne $old} {
-    lappend failures "scan chain [lindex $old 0] changed beyond the new flops"
-  }
-  if {[llength $new] != [llength $old]} {
-    lappend chain_changes [lindex $old 0] [expr {[llength $new] - 2}]
-  }
+if {$chains_after ne $chains_before} {
+  lappend failures "scan chains differ from the base"
 }
-
 set file [open $reports/scan_chains.txt w]
 foreach chain $chains_after {
   puts $file [join $chain " "]
@@ -1026,73 +841,98 @@ close $file
 # Timing after the change
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-set new_outputs [get_pins -of_objects [get_cells $new_names] -filter "direction == output"]
-set flop_inputs [get_pins [concat {*}[lmap inst $flops {list [$inst getName]/D [$inst getName]/SCD}]]]
-set stop_driver [[$stop_net getFirstOutput] getInst]
-
-proc worst_to {pins corner delay} {
-  set paths [find_timing_paths -to $pins -path_delay $delay -corner $corner]
-  return [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
-}
+set used_cells [lmap name $used {expr {$name eq "flop" ? [continue] : "spare_${island}_$name"}}]
+set used_outputs [get_pins -of_objects [get_cells $used_cells] -filter "direction == output"]
+set driver_pin [get_pins spare_${island}_$stop_driver/[[[output_term [dict get $spare $stop_driver]] getMTerm] getName]]
+set flop_input [get_pins [$flop getName]/D]
 
 set file [open $reports/eco_timing.txt w]
 puts $file "Worst slack (ns) with placement parasitics: over all paths, through the"
-puts $file "driver of the stop net, through the outputs of the new cells and into"
-puts $file "the new flops"
+puts $file "driver of the stop net (the old root gate in the base, the island's"
+puts $file "gate after the change), through the outputs of the spare gates used and"
+puts $file "into the spare flop"
 puts $file ""
-puts $file [format "%-6s %-6s %8s %8s %8s %8s %10s %10s" corner check all all stop stop "new cells" "new flops"]
-puts $file [format "%-6s %-6s %8s %8s %8s %8s %10s %10s" "" "" base eco base eco eco eco]
+puts $file [format "%-6s %-6s %8s %8s %8s %8s %11s %10s" corner check all all stop stop "spare gates" "spare flop"]
+puts $file [format "%-6s %-6s %8s %8s %8s %8s %11s %10s" "" "" base eco base eco eco eco]
 foreach {corner delay} {slow max slow min fast max fast min} {
   lassign [dict get $timing_before $corner $delay] all_before stop_before
-  puts $file [format "%-6s %-6s %8s %8.3f %8s %8s %10s %10s" $corner [expr {$delay eq "max" ? "setup" : "hold"}] \
+  puts $file [format "%-6s %-6s %8s %8.3f %8s %8s %11s %10s" $corner [expr {$delay eq "max" ? "setup" : "hold"}] \
     $all_before [sta::worst_slack -corner $corner -$delay] $stop_before \
-    [worst_through [output_pins $stop_driver] $corner $delay] \
-    [worst_through $new_outputs $corner $delay] [worst_to $flop_inputs $corner $delay]]
+    [worst_through $driver_pin $corner $delay] \
+    [worst_through $used_outputs $corner $delay] [worst_to $flop_input $corner $delay]]
 }
 puts $file ""
 close $file
 foreach {corner delay} {slow max fast min} {
   set check [expr {$delay eq "max" ? "setup" : "hold"}]
-  exec echo "Worst path through the new cells, $corner corner, $check" >> $reports/eco_timing.txt
-  report_checks -through $new_outputs -path_delay $delay -corner $corner -fields {slew cap fanout} \
+  exec echo "Worst path through the stop driver, $corner corner, $check" >> $reports/eco_timing.txt
+  report_checks -through $driver_pin -path_delay $delay -corner $corner -fields {slew cap fanout} \
     -digits 3 >> $reports/eco_timing.txt
-  exec echo "Worst path into the new flops, $corner corner, $check" >> $reports/eco_timing.txt
-  report_checks -to $flop_inputs -path_delay $delay -corner $corner -fields {slew cap fanout} \
+  exec echo "Worst path into the spare flop, $corner corner, $check" >> $reports/eco_timing.txt
+  report_checks -to $flop_input -path_delay $delay -corner $corner -fields {slew cap fanout} \
     -digits 3 >> $reports/eco_timing.txt
 }
+
+# ----------------------------------------------------------------------------
+# Changes
+# ----------------------------------------------------------------------------
+set file [open $reports/eco_changes.txt w]
+puts $file "Instances compared   [dict size $before_instances] (name, master, location, orientation, status)"
+puts $file "Instances changed    [llength $moved]"
+foreach line $moved {
+  puts $file "  $line"
+}
+puts $file ""
+puts $file "Nets with changed pins ([llength $changed]): pins taken off (-) and put on (+)"
+set after_pins [net_pins]
+foreach name $changed {
+  set old [expr {[dict exists $before_pins $name] ? [dict get $before_pins $name] : {}}]
+  set new [dict get $after_pins $name]
+  puts $file "  $name[expr {[dict exists $before_pins $name] ? {} : { (new)}}]"
+  foreach pin $old {
+    if {$pin ni $new} {
+      puts $file "    - $pin"
+    }
+  }
+  foreach pin $new {
+    if {$pin ni $old} {
+      puts $file "    + $pin"
+    }
+  }
+}
+puts $file ""
+puts $file "Nets with changed wires ([llength $rerouted])"
+foreach name $rerouted {
+  puts $file "  $name[expr {$name in $held_changed ? { (held)} : {}}]"
+}
+close $file
 
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 set file [open $reports/eco_summary.txt w]
-puts $file "Base database        $base/6_final.odb"
-puts $file "Changed module       $eco_path ([llength $new_cells] cells, [llength $flops] flops)"
-puts $file "Old stop logic       [dict size $removed] of [dict size $cone] cells removed ([join [dict keys $removed] { }])"
-puts $file "Stop net             [$stop_net getName]"
-if {$reset_net ne ""} {
-  puts $file "Reset net            [$reset_net getName] (from [$count_register getName])"
-}
-puts $file "Fill                 [llength $fill_removed] lifted, $restored put back"
-puts $file "Nets routed          [dict size $touched] with changed pins, $rerouted with changed wires"
-puts $file "Router markers       [router_marker_count $reports/eco_route_drc.rpt] in the die, none on changed nets or new cells"
-puts $file "Antenna violations   [llength $antenna_after] nets, [llength $antenna_before] in the base, new: [expr {[llength $antenna_new] ? [join $antenna_new { }] : "none"}]"
-puts $file ""
-puts $file "Clock leaves"
-foreach line $leaf_report {
-  puts $file "  $line"
-}
-puts $file ""
-puts $file "Scan chain links"
-foreach entry $scan_report {
-  lassign $entry flop previous next cost
-  puts $file [format "  %s between %s and %s, %.2f um added" $flop $previous $next $cost]
-}
-foreach {chain length} $chain_changes {
-  puts $file "  chain from $chain: $length flops"
+puts $file "Base database        $start_db"
+puts $file [format "Island               %d (%s), %.1f um from the count register (centre of its five flops to the centre of the island's cells, x plus y)" \
+  $island $island_kind [ord::dbu_to_microns $island_reach]]
+puts $file "Cells used           [$flop getName] (stopped), [join $used_cells { }]"
+puts $file "Stop net             [$stop_net getName], now driven by spare_${island}_$stop_driver"
+puts $file "Old term free < 6    [$free_below_6 getName], from [$root getName] ([[$root getMaster] getName]), the one cut"
+puts $file "Reset net            [$reset_net getName], [expr {$reset_loads + 1}] loads with the flop (of [dict size $candidates] candidates)"
+puts $file "Logic                64 states of count and stopped give the stop rule"
+puts $file "Instances changed    [llength $moved]"
+puts $file "Nets, pins changed   [llength $changed] (highest load count $fanout_high, limit $::env(MAX_FANOUT))"
+if {$routing} {
+  puts $file "Nets, wires changed  [llength $rerouted]"
+  puts $file "Held nets changed    [llength $held_changed]"
+  puts $file "Router markers       $markers in the die after the scratch route, none on changed nets"
+  puts $file "Antenna violations   [llength [antenna_nets $reports/eco_antennas.txt]] nets, [llength $antenna_before] in the base, new: [expr {[llength $antenna_new] ? [join $antenna_new { }] : "none"}]"
+  puts $file "Spare diode          [expr {$diode_net eq "" ? "not used" : "on [$diode_net getName]"}]"
+} else {
+  puts $file "Routing              not run (ECO_ROUTE=0)"
 }
 puts $file ""
 puts $file "Frozen items"
-puts $file "  [expr {[llength $failures] ? [join $failures "\n  "] : "outline, pins, macros, clock tree, chains and stop loads as in the base"}]"
+puts $file "  [expr {[llength $failures] ? [join $failures "\n  "] : "instances, outline, pins, clock tree, scan chains and held wires as in the base"}]"
 close $file
 puts [exec cat $reports/eco_summary.txt]
 

@@ -1,47 +1,44 @@
 # ============================================================================
 # eco_route.tcl : route named nets with every other wire held
 # ============================================================================
-# Scratch session of eco.tcl, from a DEF: the database itself crashes the
-# router once nets are made special in it. The nets listed in
-# ECO_ROUTE_NETS lose their wires and are routed; every other signal net
-# becomes special with its wires as special wires, which both routers keep
-# as they are. The routed nets' wires are written to ECO_ROUTE_WIRES as a
-# DEF of their NETS entries alone, for read_def -incremental.
-set start_time [clock seconds]
-set_thread_count $::env(ECO_ROUTE_THREADS)
+# Procedures of eco.tcl. route_nets writes the patched database as a DEF
+# and routes the named nets in a scratch session from it (route_scratch),
+# in which every other net is made special, so that the patched database
+# is never changed that way. splice_wires encodes the routed wires into
+# the patched database.
+set eco_route_script [file normalize [info script]]
 
-proc elapsed {step} {
-  puts [format "eco_route.tcl: %-24s %5d s" $step [expr {[clock seconds] - $::start_time}]]
+proc route_elapsed {step} {
+  puts [format "eco_route.tcl: %-24s %5d s" $step [expr {[clock seconds] - $::route_start}]]
 }
 
-foreach lef $::env(ECO_ROUTE_LEFS) {
-  read_lef $lef
-}
-read_def $::env(ECO_ROUTE_DEF)
-set block [ord::get_db_block]
-set reports $::env(ECO_ROUTE_REPORTS)
-file mkdir $reports
-
-set file [open $::env(ECO_ROUTE_NETS)]
-set routed [dict create]
-foreach name [split [string trim [read $file]] "\n"] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco_route.tcl: no net $name in $::env(ECO_ROUTE_DEF)"
+# ----------------------------------------------------------------------------
+# Proc: wire of each net, to find the nets whose wires changed
+# ----------------------------------------------------------------------------
+# The encoded wire itself, opcodes and operands, so that any change to a
+# path, via or extension counts.
+proc wire_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set data {}
+    set length [$wire length]
+    for {set i 0} {$i < $length} {incr i} {
+      lappend data [$wire getOpcode $i] [$wire getData $i]
+    }
+    dict set signatures [$net getName] $data
   }
-  dict set routed $name $net
+  return $signatures
 }
-close $file
-if {![dict size $routed]} {
-  error "eco_route.tcl: no net to route in $::env(ECO_ROUTE_NETS)"
-}
-elapsed "read"
 
 # ----------------------------------------------------------------------------
-# Held nets
+# Proc: a held net becomes special
 # ----------------------------------------------------------------------------
-# Each segment and via of a held wire becomes a special box of its net.
-proc hold {net} {
+# Each segment and via of its wire becomes a special box of the net. The
+# detailed router extends a box of shape NONE by half its width at both
+# ends, so the boxes are COREWIRE, which it takes as they are.
+proc hold_net {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     set special [odb::dbSWire_create $net ROUTED]
@@ -52,17 +49,17 @@ proc hold {net} {
     while {[$paths getNextPath $path]} {
       while {[$paths getNextShape $piece]} {
         set shape [odb::dbWirePathShape_shape_get $piece]
-        set box [$shape getBox]
         if {[$shape isVia]} {
           set via [$shape getTechVia]
           if {$via eq "NULL"} {
             set via [$shape getVia]
           }
           set origin [odb::dbWirePathShape_point_get $piece]
-          odb::dbSBox_create $special $via [$origin x] [$origin y] NONE
+          odb::dbSBox_create $special $via [$origin x] [$origin y] COREWIRE
         } else {
+          set box [$shape getBox]
           odb::dbSBox_create $special [$shape getTechLayer] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] COREWIRE
         }
       }
     }
@@ -71,124 +68,255 @@ proc hold {net} {
   $net setSpecial
 }
 
-set held 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[dict exists $routed [$net getName]]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# ----------------------------------------------------------------------------
+# Proc: scratch session
+# ----------------------------------------------------------------------------
+# Options: lefs, def, nets (file of names), wires (file of their routing
+# statements, written), reports, threads, grt_layers, adjustments, layers,
+# iterations.
+proc route_scratch {options} {
+  set ::route_start [clock seconds]
+  set_thread_count [dict get $options threads]
+  foreach lef [dict get $options lefs] {
+    read_lef $lef
+  }
+  read_def [dict get $options def]
+  set block [ord::get_db_block]
+  set reports [dict get $options reports]
+
+  set file [open [dict get $options nets]]
+  set routed [dict create]
+  foreach name [split [string trim [read $file]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_route.tcl: no net $name in [dict get $options def]"
     }
-    continue
+    dict set routed $name $net
   }
-  hold $net
-  incr held
-}
-set vias_before [lmap via [$block getVias] {$via getName}]
-puts "eco_route.tcl: [dict size $routed] nets to route, $held held"
-elapsed "held nets"
+  close $file
+  if {![dict size $routed]} {
+    error "eco_route.tcl: no net to route"
+  }
+  route_elapsed "read"
 
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-set_routing_layers -signal $::env(GRT_LAYERS) -clock $::env(GRT_LAYERS)
-foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -allow_congestion -verbose -congestion_report_file $reports/eco_route_congestion.rpt
-elapsed "global route"
-
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(ECO_DRT_ITERATIONS)
-elapsed "detailed route"
-
-foreach name [dict keys $routed] {
-  if {[[dict get $routed $name] getWire] eq "NULL" && [llength [[dict get $routed $name] getITerms]] > 1} {
-    error "eco_route.tcl: net $name has no wire after routing"
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Wires of the routed nets
-# ----------------------------------------------------------------------------
-# The DEF keeps its header, the vias that routing added, and the NETS
-# entries of the routed nets without their connections, so that reading it
-# into the patched database changes wires only.
-write_def $reports/eco_route.def
-set names [dict create]
-foreach name [dict keys $routed] {
-  dict set names $name 1
-}
-set input [open $reports/eco_route.def]
-set output [open $::env(ECO_ROUTE_WIRES) w]
-set section ""
-set keep 0
-set entries {}
-set via_lines {}
-set written 0
-while {[gets $input line] >= 0} {
-  set words [regexp -all -inline {\S+} $line]
-  set first [lindex $words 0]
-  if {$section eq "" && $first in {VERSION DIVIDERCHAR BUSBITCHARS DESIGN UNITS}} {
-    puts $output $line
-    continue
-  }
-  if {$first in {VIAS NETS} && $section eq ""} {
-    set section $first
-    continue
-  }
-  if {$first eq "END" && [lindex $words 1] eq $section} {
-    set section ""
-    continue
-  }
-  switch -- $section {
-    VIAS {
-      if {$first eq "-"} {
-        set keep [expr {[lindex $words 1] ni $vias_before}]
+  # Held nets
+  set held 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $routed [$net getName]]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
       }
+      continue
+    }
+    hold_net $net
+    incr held
+  }
+  set vias_before [lmap via [$block getVias] {$via getName}]
+  puts "eco_route.tcl: [dict size $routed] nets to route, $held held"
+  route_elapsed "held nets"
+
+  # Global and detailed routing
+  set_routing_layers -signal [dict get $options grt_layers] -clock [dict get $options grt_layers]
+  foreach {layer adjustment} [dict get $options adjustments] {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion -verbose -congestion_report_file $reports/eco_route_congestion.rpt
+  route_elapsed "global route"
+
+  set_routing_layers -signal [dict get $options layers] -clock [dict get $options layers]
+  detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 \
+    -droute_end_iter [dict get $options iterations]
+  route_elapsed "detailed route"
+
+  dict for {name net} $routed {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "eco_route.tcl: net $name has no wire after routing"
+    }
+  }
+
+  if {[llength [$block getVias]] != [llength $vias_before]} {
+    error "eco_route.tcl: routing added via definitions, which the splice does not carry"
+  }
+
+  # The routed nets' entries of the DEF, routing statements only
+  write_def $reports/eco_route.def
+  set input [open $reports/eco_route.def]
+  set output [open [dict get $options wires] w]
+  set section ""
+  set keep 0
+  set routing 0
+  set written 0
+  while {[gets $input line] >= 0} {
+    set first [lindex [regexp -all -inline {\S+} $line] 0]
+    if {$section eq ""} {
+      if {$first eq "NETS"} {
+        set section NETS
+      }
+      continue
+    }
+    if {$first eq "END"} break
+    if {$first eq "-"} {
+      set name [lindex [regexp -all -inline {\S+} $line] 1]
+      set keep [dict exists $routed $name]
+      set routing 0
       if {$keep} {
-        lappend via_lines $line
+        puts $output "- $name"
       }
     }
-    NETS {
-      if {$first eq "-"} {
-        set keep [dict exists $names [lindex $words 1]]
-        if {$keep} {
-          lappend entries "    - [lindex $words 1]"
-          set routing 0
-        }
-        continue
+    if {!$keep} continue
+    if {!$routing && [regexp {^\s*\+ ROUTED\y} $line]} {
+      set routing 1
+    }
+    if {$routing} {
+      puts $output $line
+    }
+    if {[string match {*;} [string trimright $line]]} {
+      if {!$routing} {
+        puts $output ";"
       }
-      if {!$keep} continue
-      if {!$routing && [regexp {^\s*\+ (ROUTED|FIXED|COVER|NOSHIELD)\y} $line]} {
-        set routing 1
-      }
-      if {$routing} {
-        lappend entries [string map {" + USE SIGNAL" "" " + USE RESET" "" " + USE SCAN" ""} $line]
-        if {[string match *\; [string trimright $line]]} {
-          set keep 0
-          incr written
-        }
-      } elseif {[string match *\; [string trimright $line]]} {
-        lappend entries "    ;"
-        set keep 0
-        incr written
-      }
+      set keep 0
+      incr written
     }
   }
+  close $input
+  close $output
+  if {$written != [dict size $routed]} {
+    error "eco_route.tcl: $written of [dict size $routed] routed nets found in $reports/eco_route.def"
+  }
+  route_elapsed "wires written"
 }
-close $input
-if {[llength $via_lines]} {
-  puts $output "VIAS [regexp -all -line {^\s*- } [join $via_lines \n]] ;"
-  puts $output [join $via_lines \n]
-  puts $output "END VIAS"
+
+# ----------------------------------------------------------------------------
+# Proc: route nets of the patched database in a scratch session
+# ----------------------------------------------------------------------------
+# Returns the DEF of their wires. The session's log is folder/route.log.
+proc route_nets {names folder options} {
+  file mkdir $folder
+  set def $folder/patched.def
+  write_def $def
+  set file [open $folder/nets.txt w]
+  puts $file [join $names \n]
+  close $file
+  set options [dict merge $options [dict create def $def nets $folder/nets.txt \
+    wires $folder/wires.def reports $folder]]
+  set file [open $folder/scratch.tcl w]
+  puts $file [list source $::eco_route_script]
+  puts $file [list route_scratch $options]
+  close $file
+  if {[catch {exec [info nameofexecutable] -no_init -exit $folder/scratch.tcl > $folder/route.log 2>@1} message]} {
+    puts [exec tail -20 $folder/route.log]
+    error "eco_route.tcl: scratch session failed, see $folder/route.log"
+  }
+  return $folder/wires.def
 }
-puts $output "NETS $written ;"
-puts $output [join $entries \n]
-puts $output "END NETS"
-puts $output "END DESIGN"
-close $output
-if {$written != [dict size $routed]} {
-  error "eco_route.tcl: $written of [dict size $routed] routed nets found in $reports/eco_route.def"
+
+# ----------------------------------------------------------------------------
+# Proc: routed wires into the patched database
+# ----------------------------------------------------------------------------
+# read_def -incremental reads no NETS, so each routing statement is encoded
+# here as the DEF reader does it: a path for each layer (with the net's
+# non-default rule unless TAPER), points ("*" keeps the last coordinate, a
+# third number is the extension), vias and RECT patches.
+proc encode_routing {net text} {
+  set tech  [[ord::get_db] getTech]
+  set block [ord::get_db_block]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set tokens [regexp -all -inline {[()]|[^\s()]+} $text]
+  set layer ""
+  set x 0
+  set y 0
+  set i 0
+  while {$i < [llength $tokens]} {
+    set token [lindex $tokens $i]
+    if {$token in {+ ;}} {
+      incr i
+      continue
+    }
+    if {$token in {ROUTED NEW}} {
+      set layer [$tech findLayer [lindex $tokens [incr i]]]
+      if {$layer eq "NULL"} {
+        error "eco_route.tcl: unknown layer [lindex $tokens $i] in the routing of [$net getName]"
+      }
+      set rule "NULL"
+      if {[lindex $tokens [expr {$i + 1}]] eq "TAPER"} {
+        incr i
+      } elseif {[$net getNonDefaultRule] ne "NULL"} {
+        set rule [[$net getNonDefaultRule] getLayerRule $layer]
+      }
+      if {$rule eq "NULL"} {
+        $encoder newPath $layer ROUTED
+      } else {
+        $encoder newPath $layer ROUTED $rule
+      }
+      incr i
+    } elseif {$token eq "("} {
+      set close [lsearch -start $i $tokens ")"]
+      set values [lrange $tokens [expr {$i + 1}] [expr {$close - 1}]]
+      if {[lindex $values 0] ne "*"} {
+        set x [lindex $values 0]
+      }
+      if {[lindex $values 1] ne "*"} {
+        set y [lindex $values 1]
+      }
+      if {[llength $values] == 3} {
+        $encoder addPoint $x $y [lindex $values 2]
+      } else {
+        $encoder addPoint $x $y
+      }
+      set i [expr {$close + 1}]
+    } elseif {$token eq "RECT"} {
+      lassign [lrange $tokens [expr {$i + 2}] [expr {$i + 5}]] x1 y1 x2 y2
+      $encoder addRect $x1 $y1 $x2 $y2
+      incr i 7
+    } elseif {[set via [$tech findVia $token]] ne "NULL"} {
+      $encoder addTechVia $via
+      incr i
+    } elseif {[set via [$block findVia $token]] ne "NULL"} {
+      $encoder addVia $via
+      incr i
+    } else {
+      error "eco_route.tcl: cannot read \"$token\" in the routing of [$net getName]"
+    }
+  }
+  $encoder end
 }
-elapsed "wires written"
+
+proc splice_wires {wires} {
+  set block [ord::get_db_block]
+  set file [open $wires]
+  set names {}
+  set net ""
+  set text ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^- (\S+)$} $line -> name]} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco_route.tcl: no net $name for the routed wires"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend names $name
+      set text ""
+      continue
+    }
+    append text " " $line
+    if {[string match {*;} [string trimright $line]]} {
+      if {[string trim $text] ne ";"} {
+        encode_routing $net $text
+      }
+      set net ""
+    }
+  }
+  close $file
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "eco_route.tcl: net $name has no wire after the splice"
+    }
+  }
+  return $names
+}
