@@ -29,7 +29,7 @@ proc stamp {file comment} {
 # Port buffers
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/scripts/port_buffers.tcl
-port_buffers_check $build/reports/port_buffers.txt
+port_buffers_check $build/reports/port_buffers.txt {core_clk apb_pclk}
 
 # ----------------------------------------------------------------------------
 # Database and DEF

@@ -115,20 +115,32 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Every port keeps the one buffer of its own that placement put next to its
-# pin (place.tcl), so that the chip sees one known cell at each port. Only a
-# port that has lost it, or has loads beside it, gets one here. Release 1.0
-# called buffer_ports here as well, which buffered 55 ports a second time.
+# pin (place.tcl), so that the chip sees one known cell at each port. Hold
+# repair may have sized it to a delay cell, which still counts, and an
+# antenna diode beside it is no load. Only a port that has lost it, or has
+# loads beside it, gets one here. Release 1.0 called buffer_ports here as
+# well, and took the delay cells for missing buffers, so 55 ports passed
+# through two cells in series.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 set port_buffers 0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
   set net [$bterm getNet]
   set others {}
+  set buffers 0
   foreach term [$net getITerms] {
-    if {![string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
+    set master [[$term getInst] getMaster]
+    if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+      incr buffers
+    } elseif {[$master getType] ne "CORE_ANTENNACELL"} {
       lappend others $term
     }
   }
-  set buffers [expr {[llength [$net getITerms]] - [llength $others]}]
   if {![llength $others] && $buffers == 1} continue
   set box [$bterm getBBox]
   insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
