@@ -169,7 +169,7 @@ $(BUILD)/5_4_repair2.odb: $(BUILD)/5_3_repair.odb $(BUILD)/hash/route_repair2
 	@cat $(REPORTS)/route_repair2_before.txt $(REPORTS)/route_repair2_after.txt
 
 $(BUILD)/5_5_repair3.odb: $(BUILD)/5_4_repair2.odb $(BUILD)/hash/route_repair3
-	$(call TIME,route_repair3) env REPAIR_IN=5_4_repair2 REPAIR_OUT=5_5_repair3 REPAIR_STAGE=route_repair3 REPAIR_MACRO_PINS=1 REPAIR_RESIZE_EXTRACTED=0 \
+	$(call TIME,route_repair3) env REPAIR_IN=5_4_repair2 REPAIR_OUT=5_5_repair3 REPAIR_STAGE=route_repair3 REPAIR_MACRO_PINS=1 REPAIR_RESIZE_EXTRACTED=1 \
 	  $(OPENROAD) $(SCRIPTS)/route_repair_again.tcl > $(LOG)/route_repair3.log 2>&1 \
 	  || (tail -20 $(LOG)/route_repair3.log; exit 1)
 	@cat $(REPORTS)/route_repair3_before.txt $(REPORTS)/route_repair3_after.txt
