@@ -162,13 +162,14 @@ MACRO_PIN_CAP       := 0.0512
 MACRO_PIN_BUFFER    := sg13g2_buf_4
 ROUTED_SLEW_MARGIN  := 20
 ROUTED_CAP_MARGIN   := 20
-# Checkpoint that the final database is written from: the third repair
+# Checkpoint that the final database is written from: the fourth repair
 # pass on the routed wires. On r20b at sign-off's corner factors the first
 # pass (route_repair.tcl) took setup from -1.210 to -0.770 ns on the flow's
 # figures (run r20d); the second (route_repair_again.tcl, on the first
 # pass's extraction) to -0.128 ns with 11 slew and 3 capacitance misses
 # (run r21); the third, which also buffers the SRAM pins over the limits,
-# left no slew miss, and a fourth sized up the one buffer over its
-# capacitance limit (run r21b). From run r23 the third pass does that
-# sizing too, and the fourth (route_repair4) is left out.
-FINAL_SOURCE        := 5_5_repair3.odb
+# left no slew miss, and the fourth sized up the one buffer over its
+# capacitance limit (run r21b). On run r23 the third pass, which sizes too
+# from then on, left one SRAM output over its load limit, which the fourth
+# buffers beside the pin.
+FINAL_SOURCE        := 5_6_repair4.odb
