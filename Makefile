@@ -320,6 +320,10 @@ run-script:
 run-klayout:
 	klayout -zz -r $(SCRIPT)
 
+# Picture of the final GDS with the spare islands outlined (runs/layout.png)
+layout-picture: $(BUILD)/6_final.gds
+	GDS=$< PNG=runs/layout.png SPARES=$(BUILD)/reports/spares.txt klayout -zz -r $(SCRIPTS)/layout_picture.py
+
 include flow/eco_flow.mk
 
 # ----------------------------------------------------------------------------
