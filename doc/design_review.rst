@@ -14,7 +14,9 @@ it step by step, and nothing was run for either review. The findings of the
 first review are DR-1 to DR-10, and those of the second are R2-1 to R2-5.
 The change to the spine floorplan (physical plan, section 11) was reviewed
 the same way, against budgets and the data flow, and its findings are
-DR-11 to DR-14.
+DR-11 to DR-14. The plan of release 1.1, spare islands and a metal-only
+late change (architecture, section 13), was reviewed the same way, and its
+findings are DR-15 to DR-19.
 Each finding is listed in the following table with its failing case, its
 severity, the fix and the test or run that covers it. A cover marked "not
 built yet" names a run that does not exist so far.
@@ -212,3 +214,61 @@ built yet" names a run that does not exist so far.
        front of the ``bm_*`` pins. The worst ``bm_*`` input path keeps 0.055 ns
        at global route in run r19, and the ``bm_*`` port paths meet their
        budgets at slow on sign-off's extraction (run r19).
+   * - DR-15
+     - A spare flop renamed to the RTL register's name reads as one cell
+       removed and one added in the frozen placement and clock-tree items.
+     - serious
+     - The spare flop keeps its own name. Equivalence pairs it with the RTL
+       register, and the late change writes its own scan chain list.
+     - The late change of run r23 keeps ``spare_1_flop`` under its own name;
+       sign-off's frozen items (placement, clock tree, base layers, no
+       except entry) and equivalence with the patched RTL pass in run r23.
+       Its own scan chain list, traced from its database, puts the flop at
+       place 614 of chain 1, and the scan shift simulation of its final
+       netlist passes.
+   * - DR-16
+     - Incremental routing rewires untouched nets (453 in release 1.0's late
+       change), and an antenna violation there has no base-layer fix.
+     - serious
+     - Only the changed nets are routed, every other net held as special
+       wires in a scratch session (flow/scripts/eco_route.tcl). The script
+       fails on a changed held net and on any antenna violation that the
+       base did not have.
+     - Run r23: 18 nets with changed pins, 18 nets with changed wires, 0
+       held nets changed, 0 antenna violations before and after; sign-off's
+       antenna item passes for the late change. The script failed as it
+       must on a deliberate change to a held net (``net27023``,
+       ECO_NEGATIVE=held) and on a deliberate antenna violation
+       (ECO_NEGATIVE=antenna), run r23.
+   * - DR-17
+     - Cutting every old stop gate's output leaves undriven nets and
+       starves shared loads.
+     - serious
+     - One cut: the stop net comes off the old root gate, whose output then
+       serves as the term free < 6.
+     - Run r23: the only cut is the stop net off ``_084320_``, whose output
+       drives ``spare_1_free_below_6``; the script checks all 64 states of
+       count and flop. Sign-off's structure and equivalence items
+       pass in run r23, and the stop threshold simulation of the late change's
+       netlist (5, 6, 7 and 8 free, ``mf_ready`` low and toggling, resume at
+       eight) passes, with its broken inputs failing.
+   * - DR-18
+     - No island stands beside the FIFO count register if channel mouths
+       are barred.
+     - minor
+     - Two islands are placed by query beside the stop logic in the east
+       mouth of read channel B.
+     - Run r23: island 1, 12.8 um from the count register. The stop path
+       keeps 0.823 ns at slow on placement parasitics (1.088 ns in the
+       base) and +0.209 ns in the late change's sign-off, whose slack
+       item passes.
+   * - DR-19
+     - Islands at 75 um over the issue controller alone number about 26 and
+       raise its density toward its bound.
+     - minor
+     - The island count follows from the region sizes (physical plan,
+       section 9.2), and the floorplan check measures every region with its
+       islands in place.
+     - The floorplan check on the placed database of run r23: 28 fine
+       islands in the issue region, which is at 53.3% against its 55%
+       (50.9% in run r19). It passes in CI.

@@ -195,13 +195,27 @@ Late change  efg_eco      issue stops below six free entries and resumes only
                           at eight
 ===========  ===========  ====================================================
 
-The late change is made by flow/scripts/eco.tcl on the routed base
-database. Its outline, pins, macros and clock tree are those of the base,
-and at most 200 instances are added or moved, so the LEF is the same for
-both. Only the timing of words under backpressure on the ``mf_*`` port
-differs. The revisions are told apart by the MANIFEST of their hand-off
-folder, and in the netlist by the flop ``u_issue.u_issue_stop.stopped_reg``,
-which only the late change has.
+From release 1.1 both revisions share every base layer. The base carries
+110 islands of spare cells (physical plan, section 9), and the late change
+is made on them by flow/scripts/eco.tcl in the metal layers alone: it
+reconnects the gates and the flop of the island nearest the FIFO count
+register and routes only the nets whose pins changed, with every other
+wire held as built. No cell is added, removed, moved or resized, and the
+fill is that of the base. Sign-off's frozen check of the late change
+holds the base layers, placement, clock tree, pins, pin order and outline
+of the base with no cell excepted. The base layers can therefore go to
+tapeout before the arbitration is chosen, and the chip team picks a
+revision by its metal set. Only the routing layers (Metal1 to Metal5 and
+the vias between them) and the netlist differ between the two hand-off
+folders.
+
+The register ``stopped`` of the late change is the spare flop
+``spare_1_flop``, which keeps its spare name. In the base the same flop has
+its D tied low and RESET_B tied high. The revisions are told apart by the
+MANIFEST of their hand-off folder, and in the netlist by the stop net's
+driver (``spare_1_inv1`` in the late change) and the connections of that
+flop. The LEF and the pins are the same for both, and only the timing of
+words under backpressure on the ``mf_*`` port differs.
 
 8. Measured figures
 ===================

@@ -18,7 +18,9 @@ without congestion iterations. Runs r08 to r16 are recorded in
 r08_first_full_pass.rst, runs r17 to r19 in r17_spine_floorplan.rst and
 runs r20a and r20b in r20_calibrated_parasitics.rst, the routing and
 sign-off of r20b and runs r20c and r20d in r20b_routed.rst, and runs r21
-to r22 in r21_repair_passes.rst. From r20 the
+to r22 in r21_repair_passes.rst. Run r23 is recorded in
+r23_spare_islands.rst; its stages ran in several make runs while the flow
+changed, and detailed routing and the repair passes used 14 threads. From r20 the
 estimates use layer values fitted to the kit's extraction, so the grt rows
 before and after r20 do not compare directly.
 The r16 row gives sign-off's figures on the routed database (setup at slow
@@ -64,6 +66,11 @@ r21b  Third pass, SRAM pins buffered (trial)      route      -0.062   -0.281    
 r21b  Fourth pass, sizing on extraction           route      -0.068   -0.234     +0.008    0         0      --            --
 r21c  Passes 2 to 4 from commit 12d8dca           signoff    +0.088   0.0        +0.032    0         0      891,130 um2   58,620
 r22   make signoff, every stage from empty        signoff    +0.088   0.0        +0.032    0         0      891,130 um2   58,620
+r23   Spare islands, 110 (placed)                 place      -0.087   -0.087     -0.438    --        --     820,183 um2   56,613
+r23   (global route)                              grt        -0.095   -0.231     -0.050    0         --     --            --
+r23   Four repair passes, 14 routing threads      route      -0.009   -0.009     +0.053    0         0      --            --
+r23   (sign-off, base)                            signoff    +0.162   0.0        +0.078    0         0      914,109 um2   60,238
+r23   Metal-only late change (sign-off)           signoff    +0.161   0.0        +0.078    0         0      914,109 um2   60,238
 ====  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
 
 The r19b and r20c rows give the repair stage's figures on its own

@@ -14,72 +14,64 @@ leave through a 16-entry FIFO to the mirror formatter. The block is one
 flat level in IHP SG13G2 at 115 MHz, built with the project's own Yosys
 and OpenROAD Tcl flow.
 
-![Final layout of run r21c](runs/layout.png)
+![Final layout of run r23](runs/layout.png)
 
-The picture shows the final GDS of run r21c (Metal2 to Metal5 and
-TopMetal1), drawn by flow/scripts/layout_picture.py: the ten SRAMs in two
-columns along the west and east edges, the read channels between their
-bands, and the logic in the spine between the columns. Metal5 runs
-east-west over the SRAMs.
+The picture shows the final GDS of run r23 (Metal2 to Metal5 and
+TopMetal1), drawn by `make layout-picture`: the ten SRAMs in two columns
+along the west and east edges, the read channels between their bands, the
+logic in the spine between the columns, and the 110 spare islands of
+release 1.1 outlined in red, on a grid of about 150 um over the spine and
+of about 75 um over the issue controller and the east half of the output
+region, with two beside the FIFO count register.
 
 ## Targets and results
 
-The base revision `efg` is **signed off**: `signoff run signoff/efg.toml`
-on run r21c ends in SIGNOFF PASS (28 groups pass; lock, frozen, rebuilt,
-levels, faults and record not applicable). The late change `efg_eco`
-is **signed off** too: `signoff run signoff/efg_eco.toml` on the same run
-ends in SIGNOFF PASS (29 groups pass). No miss remains, and
-signoff/pending is empty.
+Both revisions of release 1.1's development run r23 are **signed off**.
+`signoff run signoff/efg.toml` ends in SIGNOFF PASS (29 checks pass;
+frozen, rebuilt, levels, faults and record not applicable), and
+`signoff run signoff/efg_eco.toml` in SIGNOFF PASS (30 checks pass, the
+frozen check among them: the late change changes no cell, no placement,
+no clock tree and no base layer of the base). No miss remains, and
+signoff/pending is empty. The release run of 1.1 (one uninterrupted
+`make signoff` from an empty checkout) has not been made, so release 1.1
+is not stated yet.
 
-The figures come from run r21c (and run r22 gives the same): `make signoff`, started at commit
-12d8dca and moved during the second repair pass to df81633 (which only
-empties signoff/pending; the Makefile and scripts are the same), in a clone
-whose stages up to the first repair pass on the routed wires are those of
-run r20d (the stage hashes matched, so make kept them), with the three
-further repair passes, the final database, GDS, views, checks, late
-change and both recorded sign-off runs built by that make. The recorded
-runs wrote runs/signoff.csv. Run r22 repeats the whole build in a clone
-that started empty (runs/r21_repair_passes.rst, section 5). The run
-records are runs/r21_repair_passes.rst and runs/runs.rst.
+The figures come from run r23, the development build of release 1.1 on
+this machine (runs/r23_spare_islands.rst). Its stages were built by
+several make runs while the flow was changed, so it is not the release
+run. The recorded sign-off runs wrote runs/signoff.csv. Release 1.0's
+figures (run r21c) stand beside them for comparison.
 
-| Target | Specification | Base `efg` (run r21c) | Late change `efg_eco` (on r21c) |
-|---|---|---|---|
-| Setup, core_clk | 8.695 ns at slow, 5% OCV, extracted | +0.088 ns at slow; +1.259 ns typical, +1.792 ns fast | +0.088 ns at slow (the base's worst path; the stop logic is not on it) |
-| Hold | 50 ps uncertainty, every corner | +0.272 ns slow, +0.119 ns typical, +0.032 ns fast | +0.272 / +0.119 / +0.032 ns |
-| Shift mode | 40 ns, setup and hold | passes (setup +19.05 ns at slow, hold +0.089 ns at fast) | passes |
-| Port budgets | mf 5.65, bm 3.9, step 3.5, apb 10 ns | held by sign-off's slack items, which pass | as base |
-| Skew at port registers | at most 0.5 ns (sign-off) | 0.132 ns | passes |
-| Skew at the registers | at most 0.5 ns at slow | 0.446 ns (sign-off figure clock_skew_ns) | as base |
-| Clock slew | sign-off limit | 115 ps, passes | as base |
-| Clock tree | leaves of at most 7 sinks, fanout 8, SRAMs 0.5 to 1.0 ns early | 7 sinks; SRAM clock pins 0.566 to 0.742 ns early (fourth repair pass's clock report; floorplan check on the final database passes) | new flop on a free leaf (7 sinks before, 8 after, fanout limit 8), 11 um away; reset net net23862 |
-| Slew, capacitance, fanout | library limits | pass at every corner and mode (19 of 19 items) | pass (19 of 19 items) |
-| Port buffers | a buffer at each port | every port buffered (item passes); 55 ports through two buffers in series | as base |
-| Routing, DRC, LVS | clean, no waiver | 0 router violations, 0 DRC markers, LVS clean | 0 router violations, 0 DRC markers, LVS clean; 25 nets with changed pins routed |
-| Antennas | no violation | 0 nets | 0 nets |
-| Static IR drop | 3% per rail | 0.138% (1.66 mV), feed points at the strap ends | as base |
-| Power | (no limit) | 49.3 mW at typical on the workload | as base |
-| Row overhead | at most 10% | 0.28% | 0.28% |
-| Conflict-free band | 0 extra cycles | 0 | 0 |
-| Strobe to first state | at most 15 cycles | 12 | 12 |
-| Outline | 2,443.68 x 1,879.92 um die, declared at RTL freeze | 2,443.68 x 1,879.92 um (4,593,923 um2) | same |
-| Utilization | 52% | 53.2% (sign-off) | same |
-| Size | 31,000 planned, about 58,000 at 8 lanes (specification, section 1) | 58,620 netlist instances without fill, taps and diodes | 58,629 netlist instances; 74 instances added, removed, moved or resized with fill (limit 200) |
-| Scan | 8 chains, lockup latch at the clock change | 8 chains of 682 or 683 flops; shift simulation passes on the final netlist | chain 1 of 683 with the new flop; passes |
-| Four-state reset | no control output unknown | passes on the final netlist | passes |
-| Coverage | 90% lines and branches | 97.8% lines, 95.9% branches | 97.9%, 95.9% |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30 (2 proved equivalent), 20 of 20 | 29 of 30, 20 of 20 |
-
-The late change's figures that the table gives as "passes" or "as base"
-are those of its sign-off run, which passes the item; its own figures are
-in runs/signoff.csv. Setup at slow went from -0.627 ns (run r20d, one
-repair pass on the routed wires) to +0.088 ns, and the 18 slew and 6
-capacitance misses to none, through three further passes of the repair on
-the routed wires, each on the extraction of the pass before
-(flow/scripts/route_repair_again.tcl): the first pass timed the nets it
-changed on estimates, which read long nets short, and repair_design
-planned buffers for the SRAM pins on the same estimates; the third pass
-buffers SRAM pins over the limits beside the pin, the fourth sizes up the
-one cell left over its capacitance limit.
+| Target | Specification | Base `efg` (run r23) | Late change `efg_eco` (on r23) | Base, release 1.0 (run r21c) |
+|---|---|---|---|---|
+| Setup, core_clk | 8.695 ns at slow, 5% OCV, extracted | +0.162 ns at slow; +1.297 ns typical, +1.837 ns fast | +0.161 ns at slow; +1.301 ns typical, +1.839 ns fast | +0.088 ns at slow |
+| Hold | 50 ps uncertainty, every corner | +0.263 ns slow, +0.152 ns typical, +0.078 ns fast | +0.263 / +0.152 / +0.078 ns | +0.032 ns fast |
+| Shift mode | 40 ns, setup and hold | setup +18.88 ns at slow, hold +0.078 ns at fast | setup +18.88 ns, hold +0.078 ns | +19.05 / +0.089 ns |
+| Port budgets | mf 5.65, bm 3.9, step 3.5, apb 10 ns | held by sign-off's slack items, which pass | pass | pass |
+| Skew at the registers | at most 0.5 ns at slow | 0.449 ns | 0.449 ns | 0.446 ns |
+| Skew at port registers | at most 0.5 ns | 0.155 ns | 0.155 ns | 0.132 ns |
+| Clock slew | 150 ps at typical | 123 ps | 123 ps | 115 ps |
+| Clock tree | leaves of at most 7 sinks, fanout 8, SRAMs 0.5 to 1.0 ns early | 7 sinks; SRAM clock pins 0.616 to 0.762 ns early (fourth pass's clock report) | as built in the base (frozen) | 0.566 to 0.742 ns early |
+| Slew, capacitance, fanout | library limits | pass at every corner and mode (19 of 19 items) | pass (19 of 19 items) | pass |
+| Port buffers | a buffer at each port | one cell at each of 170 ports; 54 hold cells ahead of a port buffer; no port buffered twice | as base | 55 ports through two cells |
+| Routing, DRC, LVS | clean, no waiver | 0 router violations, 0 DRC markers, LVS clean | 0 router violations, 0 DRC markers, LVS clean; 18 nets rerouted | clean |
+| Antennas | no violation | 0 nets | 0 nets | 0 nets |
+| Frozen against the base | base layers, placement, clock tree, pins, outline | -- | 0 changes in each of ports, pins, pin order, outline, clock tree, placement and base layers; 0 cells added, removed, moved or resized | 74 instances changed |
+| Static IR drop | 3% per rail | 0.136% (1.63 mV) | 0.136% | 0.138% |
+| Power | (no limit) | 50.7 mW at typical on the workload | 50.7 mW | 49.3 mW |
+| Row overhead | at most 10% | 0.28% | 0.28% | 0.28% |
+| Conflict-free band | 0 extra cycles | 0 | 0 | 0 |
+| Strobe to first state | at most 15 cycles | 12 | 12 | 12 |
+| Outline | 2,443.68 x 1,879.92 um die | 2,443.68 x 1,879.92 um | same | same |
+| Utilization | 52% | 53.7% (sign-off) | same | 53.2% |
+| Cell area | (no limit) | 914,109 um2, 21,954 um2 of it spare | 914,109 um2 (the base's) | 891,130 um2 |
+| Size | at most 62,000 cells | 60,238 netlist instances, 1,650 of them spare | same | 58,620 |
+| Wire length | (no limit) | 4,845,143 um | 4,845,293 um | 4,809,920 um |
+| Scan | 8 chains, lockup latch at the clock change | 8 chains of 696 or 697 flops, 110 spare flops among them; shift simulation passes on the final netlist | same chains, its own list; passes | 682 or 683 |
+| Four-state reset | no control output unknown | passes on the final netlist | passes | passes |
+| Stop thresholds | 5 to 8 free, mf_ready low and toggling, resume at 8 | (base rule) | pass on the final netlist, broken inputs fail | -- |
+| Coverage | 90% lines and branches | 97.8% lines, 95.9% branches | 97.9% lines, 95.9% branches | 97.8 / 95.9% |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30 (93.3%), 20 of 20 | 29 of 30 (96.7%), 20 of 20 | 28 of 30, 20 of 20 |
 
 ## Test command
 
@@ -90,29 +82,35 @@ make test
 It runs `signoff run signoff/efg.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies), the
-early sign-off on the placed database, the floorplan and scan check on the
-placed database, and the gate-level scan shift and four-state reset
-simulations of the placed netlist with their deliberately broken inputs.
-`.ci/run` calls it. A clean run took 11 minutes on four threads.
+early sign-off on the placed database, the floorplan, spare island and scan
+check on the placed database, the spare, port-buffer and island checks on
+deliberately broken copies of it (`make negative-checks`, each must fail),
+and the gate-level scan shift and four-state reset simulations of the
+placed netlist with their deliberately broken inputs. `.ci/run` calls it.
 
-`make signoff` builds the routed database of the base revision and its
-four repair passes on the routed wires, its GDS and hand-off views, runs
-the floorplan check on the final database (with the clock tree figures)
-and the scan shift and four-state reset simulations of the final netlist.
-Then `signoff run signoff/efg.toml --record` and the late change go side
-by side: `eco-copy` applies the patches in eco/ to a copy, `eco-synth`
-synthesizes it whole, `eco` runs flow/scripts/eco.tcl on the base's final
-database, then its simulations, GDS, views and hand-off folder, and
+`make signoff` builds the routed database of the base revision with its
+spare islands and its four repair passes on the routed wires, its GDS and
+the three corners' views side by side, runs the floorplan check on the
+final database and the scan shift and four-state reset simulations of the
+final netlist. The late change's sources are patched and synthesized
+while the base is built. Then `signoff run signoff/efg.toml --record` and
+the late change go side by side: `eco` runs flow/scripts/eco.tcl, the
+metal-only change on the base's final database, then come its scan,
+reset and stop threshold simulations, GDS, views and hand-off folder, and
 `signoff run signoff/efg_eco.toml --record`. The target fails at the end
 if any step failed, and names them. `make handoff` gathers the base's
-views with a manifest in build/handoff/efg/. It takes about five hours
-from an empty checkout and runs outside CI.
+views with a manifest in build/handoff/efg/. It runs outside CI. Its
+stage times in run r23 on this project's machine (15 cores, 47 GB) are
+given in runs/r23_spare_islands.rst, section 8: about 3 hours up to the
+fourth repair pass and about 4 hours in all, detailed routing at 14
+threads. On a machine that routes 1.66 times slower it would take about
+six and a half hours.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make global_route`, `make route`, `make route_repair` (the first repair
 pass on the routed wires), `make route_repair2`, `make route_repair3` and
 `make route_repair4` (the further passes, each on the extraction of the
-one before; the final database is built from the fourth), `make unit-area` (each unit's
+one before; the final database is built from the fourth), `make negative-checks`, `make unit-area` (each unit's
 synthesized area), `bash tb/run_bench.sh` (top bench alone),
 `bash tb/run_issue_bench.sh` (issue controller bench alone) and
 `python3 tests/gen_cases.py` (regenerates the model's cases in
@@ -139,36 +137,56 @@ and took setup at global route from -2.93 ns to -0.05 ns after repair
 and 4, and the floorplan check holds its pin sides, keep-outs, region
 densities and chains.
 
-**Release 1.0** is commit df81633 (tag `v1.0`), made by run r22:
-`make signoff` in a clone of the repository that started empty, at
-commit c89cc9b, built every stage from synthesis to the first repair pass
-on the routed wires; the make was then stopped, the clone moved to
-df81633, which changes no stage up to that pass (their hashes matched),
-and `make signoff` built the further repair passes, the final databases,
-GDS and views, the project's checks and both recorded
-sign-off runs. Both ended in SIGNOFF PASS, and the make ended with
-status 0. Its figures are those of run r21c in the table above: every
-sign-off figure but the simulation time is the same, and the final DEF
-and the slow SPEF of the fourth repair pass have the same MD5 sums in both
-builds. `signoff run --release` on run r22: efg SIGNOFF PASS (29
-groups pass, the record check among them); efg_eco SIGNOFF PASS (30 groups pass). On
-run r21c the efg release run passed as well; the efg_eco one there was
-killed by the kernel's out-of-memory killer while four sign-off runs
-shared the machine, and was not repeated.
+**Release 1.0** is commit df81633, made by run r22 (the tag `v1.0` that
+earlier notes named is not on the landed branch, so each release is stated
+by its commit). `make signoff` in a clone that started empty built every
+stage from synthesis to the first repair pass at commit c89cc9b, and then
+the rest at df81633, which changes no earlier stage. Both revisions ended
+in SIGNOFF PASS, and `signoff run --release` passed on both
+(runs/r21_repair_passes.rst, section 5). Its figures are those of run
+r21c. Release 1.0 stays buildable from its commit.
+
+**Release 1.1** puts spare islands into the base and makes the late change
+on them in the metal layers alone, so that both revisions share every base
+layer (physical plan, section 9; eco/README.rst, section 4). Run r23 is its
+development build: the last stages (the fourth repair pass, the final
+database and both sign-off runs) ran at commit 0f44c07, whose flow this
+commit keeps. Both revisions ended in SIGNOFF PASS. The late change uses
+island 1, beside the FIFO count register, with 18 nets rerouted and every
+other wire held (runs/r23_spare_islands.rst, section 7).
 
 Open:
 
-* A single `make signoff` from an empty checkout of the release commit,
-  without the change of commit on the way, has not been run; it takes
-  about five hours. Run r22 built every stage from empty, in two make
-  runs at two commits that share every stage up to the first repair pass.
-* The first repair pass on the routed wires buffers every port a second
-  time: 55 ports pass through two buffers in series on the final database
-  of run r20d (runs/r21_repair_passes.rst, section 6). Sign-off's port
-  buffer and port budget items pass.
-* The flow's own timing reads setup about 0.16 ns worse than sign-off's
-  (-0.068 against +0.088 ns at slow on run r21c); the flow's repair sees
-  the slow and fast corners only.
+* The release run of 1.1 has not been made: one uninterrupted
+  `make signoff` from an empty checkout of the release commit, followed by
+  `signoff run --release` on both revisions. Run r23 built the same stages
+  in several make runs while the flow changed. The release run should be
+  started at the start of a session.
+* `make signoff` does not reach about five hours on the slower machine
+  (issue of the release run's time). Detailed routing at 14 threads took
+  2,759 s against 6,577 s at 8, but the four repair passes on the routed
+  wires did not get shorter (6,792 s in r23 against 5,603 s in r22), and
+  the whole run would take about six and a half hours there
+  (runs/r23_spare_islands.rst, section 8). Timing the changed nets on
+  global routes stopped with RSZ-0074 on a small block, and the extraction
+  of the routed nets reads 0.96 to 1.13 times their estimates by length
+  class, so the estimate of long nets is not what leaves misses for the
+  later passes (section 4). Four passes remain, the third and fourth buffering the
+  SRAM pins.
+* 54 input ports have a hold delay cell at the pin ahead of their port
+  buffer, which hold repair at the clock tree put on the port net. No port
+  is buffered twice any more. Setting the port nets dont_touch at
+  placement would put the hold cells behind the port buffer; that needs a
+  rebuild from placement and has not been tried.
+* The spare flops are not dont_touch (a dont_touch flop stops the tree
+  builder, the scan enable's port buffer and hold buffers on its scan
+  links); the spare check of every stage holds them instead.
+* The settings that the Makefile passes to a repair pass in its recipe
+  (REPAIR_MACRO_PINS, REPAIR_RESIZE_EXTRACTED) are not part of the pass's
+  content hash, so changing them alone reruns nothing.
+* The flow's own timing reads setup about 0.17 ns worse than sign-off's
+  (-0.009 against +0.162 ns at slow on run r23); the flow's repair sees the
+  slow and fast corners only.
 
 ## Layout of the repository
 
