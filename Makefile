@@ -60,7 +60,7 @@ views:        $(BUILD)/views/efg_slow.lib $(BUILD)/views/efg_typ.lib $(BUILD)/vi
 # they read as ::env(NAME), so a setting reruns only the stages that use it.
 define hash
 	@mkdir -p $(BUILD)/hash $(LOG) $(REPORTS)
-	@{ cat $(2); for v in $$(grep -ohE 'env\([A-Z_0-9]+\)' $(2) | sort -u | sed -E 's/env\((.*)\)/\1/'); \
+	@{ cat $(2); $(if $(3),echo '$(3)';) for v in $$(grep -ohE 'env\([A-Z_0-9]+\)' $(2) | sort -u | sed -E 's/env\((.*)\)/\1/'); \
 	   do echo "$$v=$${!v}"; done; } | sha256sum > $(1).new.$$PPID
 	@cmp -s $(1).new.$$PPID $(1) && rm $(1).new.$$PPID || mv $(1).new.$$PPID $(1)
 endef
@@ -100,8 +100,13 @@ $(BUILD)/hash/route_repair: FORCE
 # The further repair passes run one script; the rule gives each its input,
 # output and report names, whether it buffers the SRAM pins and whether it
 # sizes up the cells over their capacitance limit on the extraction.
+# The settings on the recipe line go into the content hash too.
+PASS_route_repair2 := REPAIR_IN=5_3_repair REPAIR_OUT=5_4_repair2 REPAIR_STAGE=route_repair2 REPAIR_MACRO_PINS=0 REPAIR_RESIZE_EXTRACTED=0
+PASS_route_repair3 := REPAIR_IN=5_4_repair2 REPAIR_OUT=5_5_repair3 REPAIR_STAGE=route_repair3 REPAIR_MACRO_PINS=1 REPAIR_RESIZE_EXTRACTED=1
+PASS_route_repair4 := REPAIR_IN=5_5_repair3 REPAIR_OUT=5_6_repair4 REPAIR_STAGE=route_repair4 REPAIR_MACRO_PINS=1 REPAIR_RESIZE_EXTRACTED=1
+
 $(BUILD)/hash/route_repair2 $(BUILD)/hash/route_repair3 $(BUILD)/hash/route_repair4: FORCE
-	$(call hash,$@,$(SCRIPTS)/spares.tcl $(SCRIPTS)/antennas.tcl $(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route_repair_again.tcl $(SCRIPTS)/clock_report.tcl)
+	$(call hash,$@,$(SCRIPTS)/spares.tcl $(SCRIPTS)/antennas.tcl $(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route_repair_again.tcl $(SCRIPTS)/clock_report.tcl,$(PASS_$(notdir $@)))
 
 $(BUILD)/hash/final: FORCE
 	$(call hash,$@,$(SCRIPTS)/spares.tcl $(SCRIPTS)/port_buffers.tcl $(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/final.tcl)
@@ -163,19 +168,19 @@ $(BUILD)/5_3_repair.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_kit.spef $(BU
 	@cat $(REPORTS)/route_repair_before.txt $(REPORTS)/route_repair_after.txt
 
 $(BUILD)/5_4_repair2.odb: $(BUILD)/5_3_repair.odb $(BUILD)/hash/route_repair2
-	$(call TIME,route_repair2) env REPAIR_IN=5_3_repair REPAIR_OUT=5_4_repair2 REPAIR_STAGE=route_repair2 REPAIR_MACRO_PINS=0 REPAIR_RESIZE_EXTRACTED=0 \
+	$(call TIME,route_repair2) env $(PASS_route_repair2) \
 	  $(OPENROAD) $(SCRIPTS)/route_repair_again.tcl > $(LOG)/route_repair2.log 2>&1 \
 	  || (tail -20 $(LOG)/route_repair2.log; exit 1)
 	@cat $(REPORTS)/route_repair2_before.txt $(REPORTS)/route_repair2_after.txt
 
 $(BUILD)/5_5_repair3.odb: $(BUILD)/5_4_repair2.odb $(BUILD)/hash/route_repair3
-	$(call TIME,route_repair3) env REPAIR_IN=5_4_repair2 REPAIR_OUT=5_5_repair3 REPAIR_STAGE=route_repair3 REPAIR_MACRO_PINS=1 REPAIR_RESIZE_EXTRACTED=1 \
+	$(call TIME,route_repair3) env $(PASS_route_repair3) \
 	  $(OPENROAD) $(SCRIPTS)/route_repair_again.tcl > $(LOG)/route_repair3.log 2>&1 \
 	  || (tail -20 $(LOG)/route_repair3.log; exit 1)
 	@cat $(REPORTS)/route_repair3_before.txt $(REPORTS)/route_repair3_after.txt
 
 $(BUILD)/5_6_repair4.odb: $(BUILD)/5_5_repair3.odb $(BUILD)/hash/route_repair4
-	$(call TIME,route_repair4) env REPAIR_IN=5_5_repair3 REPAIR_OUT=5_6_repair4 REPAIR_STAGE=route_repair4 REPAIR_MACRO_PINS=1 REPAIR_RESIZE_EXTRACTED=1 \
+	$(call TIME,route_repair4) env $(PASS_route_repair4) \
 	  $(OPENROAD) $(SCRIPTS)/route_repair_again.tcl > $(LOG)/route_repair4.log 2>&1 \
 	  || (tail -20 $(LOG)/route_repair4.log; exit 1)
 	@cat $(REPORTS)/route_repair4_before.txt $(REPORTS)/route_repair4_after.txt

@@ -2,7 +2,7 @@
 # spares.tcl : spare islands for metal-only changes
 # ============================================================================
 # Procedures sourced by the stages from placement on (physical plan,
-# section 6; architecture, section 13.1).
+# section 9; architecture, section 13.1).
 #
 # - spares_create: after global placement, one island of spare cells at
 #   each point of a grid over the spine (SPARE_PITCH), a finer grid over the
@@ -30,7 +30,7 @@
 #              antennanp
 # The island has two tie-low cells where the plan lists one, since the
 # library's fanout limit of 8 holds for ties too: 22 tied inputs and the
-# diode need three ties of at most 8 loads (physical plan, section 6.3).
+# diode need three ties of at most 8 loads (physical plan, section 9.1).
 
 set ::spare_cells {
   lower flop  sg13g2_sdfrbpq_1
