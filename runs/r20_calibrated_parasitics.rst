@@ -2,9 +2,9 @@
 .. r20_calibrated_parasitics.rst : estimates fitted to the kit extraction
 .. ===========================================================================
 
-==============================================
+================================================
 r20 Parasitic estimates fitted to the extraction
-==============================================
+================================================
 
 1. Cause
 ========

@@ -29,40 +29,40 @@ second clean clone (flow of commit 652641b) and signed off with
 at four threads): SIGNOFF OPEN, 25 groups pass; antenna, slack and
 electrical are open.
 
-=============================  ===================  ====================
-Figure (sign-off)              r19 (commit 51cc1c2)  r20b (commit 652641b)
-=============================  ===================  ====================
-Setup, slow                    -1.835 ns            -1.049 ns (82 of
-                                                    11,740 endpoints)
-Setup, typical / fast          +1.331 / +1.847 ns   +1.237 / +1.770 ns
-Hold, slow / typical / fast    -0.118 / -0.073 /    +0.198 / +0.080 /
-                               -0.062 ns            +0.029 ns
-Slew pins over, slow           55                   43 (worst 2.742 ns
-                                                    against 2.507)
-Capacitance pins over, slow    47                   20 (worst 427.6 fF
-                                                    against 300)
-SRAM pins over at typical and  2                    6 slew at typical,
-fast                                                7 at fast (A_DIN[38]
-                                                    of bank_r0_c1, 0.631
-                                                    ns against 0.476 at
-                                                    typical), 1 SRAM
-                                                    output load (A_DOUT
-                                                    [37] of set0, 73 fF
-                                                    against 64 at
-                                                    typical)
-Ports without a buffer         115                  0 (the item passes)
-Antenna nets                   3                    3 (worst 275.2
-                                                    against 200, net27955
-                                                    on Metal4 at
-                                                    A_DIN[39] of
-                                                    bank_r0_c1)
-Skew at the registers          0.536 ns             0.445 ns
-Port-register skew             0.140 ns             0.106 ns
-Clock slew                     101 ps               115 ps
-Static IR drop                 0.134%               0.138% (1.66 mV)
-Power, typical                 49.1 mW              49.2 mW
-Cell area                      884,629 um2          882,484 um2
-=============================  ===================  ====================
+=============================  ====================  ====================
+Figure (sign-off)              r19 (commit 51cc1c2)   r20b (commit 652641b)
+=============================  ====================  ====================
+Setup, slow                    -1.835 ns             -1.049 ns (82 of
+                                                     11,740 endpoints)
+Setup, typical / fast          +1.331 / +1.847 ns    +1.237 / +1.770 ns
+Hold, slow / typical / fast    -0.118 / -0.073 /     +0.198 / +0.080 /
+                               -0.062 ns             +0.029 ns
+Slew pins over, slow           55                    43 (worst 2.742 ns
+                                                     against 2.507)
+Capacitance pins over, slow    47                    20 (worst 427.6 fF
+                                                     against 300)
+SRAM pins over at typical and  2                     6 slew at typical,
+fast                                                 7 at fast (A_DIN[38]
+                                                     of bank_r0_c1, 0.631
+                                                     ns against 0.476 at
+                                                     typical), 1 SRAM
+                                                     output load (A_DOUT
+                                                     [37] of set0, 73 fF
+                                                     against 64 at
+                                                     typical)
+Ports without a buffer         115                   0 (the item passes)
+Antenna nets                   3                     3 (worst 275.2
+                                                     against 200, net27955
+                                                     on Metal4 at
+                                                     A_DIN[39] of
+                                                     bank_r0_c1)
+Skew at the registers          0.536 ns              0.445 ns
+Port-register skew             0.140 ns              0.106 ns
+Clock slew                     101 ps                115 ps
+Static IR drop                 0.134%                0.138% (1.66 mV)
+Power, typical                 49.1 mW               49.2 mW
+Cell area                      884,629 um2           882,484 um2
+=============================  ====================  ====================
 
 Setup moved from -1.835 to -1.049 ns and hold and skew now pass. The
 worst path is still the lane select (macro_select[6] of row 1, half 0,
@@ -132,16 +132,16 @@ Detailed routing reached zero violations; the antenna checks after it
 found 11 nets, then 0. Its figures on the kit's extraction at sign-off's
 corner factors (route_repair_before.txt and route_repair_after.txt):
 
-===========================  ===========  ===========
-Figure (scaled extraction)   before       after
-===========================  ===========  ===========
-Setup WNS                    -1.210 ns    -0.770 ns
-Setup TNS                    -36.452 ns   -7.463 ns
-Hold WNS                     -0.003 ns    +0.010 ns
-Slew misses                  43           18
-Capacitance misses           20           6
-Fanout misses (flow's count) 25           4
-===========================  ===========  ===========
+============================  ===========  ===========
+Figure (scaled extraction)    before       after
+============================  ===========  ===========
+Setup WNS                     -1.210 ns    -0.770 ns
+Setup TNS                     -36.452 ns   -7.463 ns
+Hold WNS                      -0.003 ns    +0.010 ns
+Slew misses                   43           18
+Capacitance misses            20           6
+Fanout misses (flow's count)  25           4
+============================  ===========  ===========
 
 Setup repair ended at +0.006 ns on its own figures, in which the nets it
 changed carry placement estimates with the fitted layer values. Once
@@ -183,27 +183,27 @@ and joined the new flop to reset net net23862 with 6 loads.
 Sign-off figures of the base (build/signoff/efg and the release run on
 the same database):
 
-=============================  ======================  ====================
-Figure (sign-off)              r20b (routed checkpoint) r20d (repair stage)
-=============================  ======================  ====================
-Setup, slow                    -1.049 ns (82 endpoints) -0.627 ns (15
-                                                        endpoints, 2.94 ns
-                                                        in all)
-Setup, typical / fast          +1.237 / +1.770 ns      +1.260 / +1.792 ns
-Hold, slow / typical / fast    +0.198 / +0.080 /       +0.264 / +0.122 /
-                               +0.029 ns               +0.034 ns
-Slew pins over, slow           43                      18 (worst A_DIN[38]
-                                                       of bank_r0_c1, 0.670
-                                                       ns against 0.595)
-Capacitance pins over, slow    20                      6 (worst fanout29069
-                                                       /X, 325.2 fF)
-Antenna nets                   3                       0
-Skew at the registers          0.445 ns                0.448 ns
-Port-register skew             0.106 ns                0.132 ns
-Static IR drop                 0.138%                  0.138% (1.66 mV)
-Power, typical                 49.2 mW                 49.3 mW
-Cell area                      882,484 um2             888,062 um2
-=============================  ======================  ====================
+=============================  ========================  ====================
+Figure (sign-off)              r20b (routed checkpoint)   r20d (repair stage)
+=============================  ========================  ====================
+Setup, slow                    -1.049 ns (82 endpoints)   -0.627 ns (15
+                                                          endpoints, 2.94 ns
+                                                          in all)
+Setup, typical / fast          +1.237 / +1.770 ns        +1.260 / +1.792 ns
+Hold, slow / typical / fast    +0.198 / +0.080 /         +0.264 / +0.122 /
+                               +0.029 ns                 +0.034 ns
+Slew pins over, slow           43                        18 (worst A_DIN[38]
+                                                         of bank_r0_c1, 0.670
+                                                         ns against 0.595)
+Capacitance pins over, slow    20                        6 (worst fanout29069
+                                                         /X, 325.2 fF)
+Antenna nets                   3                         0
+Skew at the registers          0.445 ns                  0.448 ns
+Port-register skew             0.106 ns                  0.132 ns
+Static IR drop                 0.138%                    0.138% (1.66 mV)
+Power, typical                 49.2 mW                   49.3 mW
+Cell area                      882,484 um2               888,062 um2
+=============================  ========================  ====================
 
 The late change on r20d has the same setup miss (-0.627 ns, 15 of 11,742
 endpoints) and the base's electrical misses; its fanout item passes.
