@@ -16,7 +16,13 @@ The change to the spine floorplan (physical plan, section 11) was reviewed
 the same way, against budgets and the data flow, and its findings are
 DR-11 to DR-14. The plan of release 1.1, spare islands and a metal-only
 late change (architecture, section 13), was reviewed the same way, and its
-findings are DR-15 to DR-19.
+findings are DR-15 to DR-19. The covers of DR-15 to DR-19 name run r23.
+Release run r24 of release 1.1 gave the same figures for those of them
+that it contains (both sign-off runs, the late change's simulations,
+eco.tcl's summary and the floorplan check of the final database;
+runs/r24_release_1_1.rst). The deliberate bad changes of DR-16
+(ECO_NEGATIVE) and the floorplan check of the placed database (DR-19) are
+not part of it and were not run again.
 Each finding is listed in the following table with its failing case, its
 severity, the fix and the test or run that covers it. A cover marked "not
 built yet" names a run that does not exist so far.

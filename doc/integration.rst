@@ -221,28 +221,32 @@ words under backpressure on the ``mf_*`` port differs.
 ===================
 
 The figures that the chip needs are given in the following table, from the
-sign-off run of the base revision on run r21c. The late change keeps the
-base's clock tree, pins and grid, and its figures stand in the README.
+sign-off run of the base revision in release run r24 of release 1.1
+(commit 9b72bce). The late change keeps the base's clock tree, pins and
+grid, and its figures stand in the README.
 
 ==========================================  ==================================
-Figure                                      Value (run r21c)
+Figure                                      Value (run r24)
 ==========================================  ==================================
-core_clk latency at its registers (mean)    2.179 ns slow, 1.349 ns typical,
-                                            0.883 ns fast
-apb_pclk latency at its registers (mean)    1.110 ns slow, 0.708 ns typical,
-                                            0.479 ns fast
-Skew at the port registers                  0.132 ns
-Clock slew                                  115 ps
-Static drop inside the block                0.138% (1.66 mV) on the worse
+core_clk latency at its registers (mean)    2.102 ns slow, 1.307 ns typical,
+                                            0.858 ns fast
+apb_pclk latency at its registers (mean)    0.977 ns slow, 0.627 ns typical,
+                                            0.424 ns fast
+Skew at the port registers                  0.155 ns
+Clock slew                                  123 ps
+Static drop inside the block                0.136% (1.63 mV) on the worse
                                             rail, from the strap ends
-Share of the 3% left to the chip's grid     2.862%
-Power on the workload at typical            49.3 mW
+Share of the 3% left to the chip's grid     2.864%
+Power on the workload at typical            50.7 mW
 ==========================================  ==================================
 
-Both revisions are signed off on run r21c (see the README): setup
-+0.088 ns at slow, hold +0.032 ns at fast, no slew, capacitance or
-fanout miss at any corner, every port with a buffer of its own, and
-every port path within its budget (sign-off's slack items pass).
+Both revisions are signed off in release run r24 (see the README): setup
++0.162 ns at slow in the base and +0.161 ns in the late change, hold
++0.078 ns at fast, no slew, capacitance or fanout miss at any corner, one
+cell at each of the 170 ports with no port buffered twice (for 54 inputs
+that cell is a hold delay cell ahead of the port buffer), and every port
+path within its budget (sign-off's slack items pass). Release 1.0 (commit
+df81633, run r21c) had setup +0.088 ns and hold +0.032 ns.
 
 9. Not checked
 ==============
@@ -253,5 +257,5 @@ against sign-off's own extraction (both use the kit's rules and corner
 factors since commit 6fe4439), the resolved SDC of each mode against the project's SDC, flat
 timing of the block inside the chip, and the block's drop with the
 currents of the other three instances on the chip's grid. Sign-off finds no antenna
-violation on either revision of run r21c; the stricter antenna deck for
+violation on either revision of run r24; the stricter antenna deck for
 nets into the SRAMs, which sign-off does not see, was not run.

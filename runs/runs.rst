@@ -20,7 +20,9 @@ runs r20a and r20b in r20_calibrated_parasitics.rst, the routing and
 sign-off of r20b and runs r20c and r20d in r20b_routed.rst, and runs r21
 to r22 in r21_repair_passes.rst. Run r23 is recorded in
 r23_spare_islands.rst; its stages ran in several make runs while the flow
-changed, and detailed routing and the repair passes used 14 threads. From r20 the
+changed, and detailed routing and the repair passes used 14 threads. Run
+r24, the release run of release 1.1, is recorded in r24_release_1_1.rst;
+its figures equal r23's. From r20 the
 estimates use layer values fitted to the kit's extraction, so the grt rows
 before and after r20 do not compare directly.
 The r16 row gives sign-off's figures on the routed database (setup at slow
@@ -71,6 +73,9 @@ r23   (global route)                              grt        -0.095   -0.231    
 r23   Four repair passes, 14 routing threads      route      -0.009   -0.009     +0.053    0         0      --            --
 r23   (sign-off, base)                            signoff    +0.162   0.0        +0.078    0         0      914,109 um2   60,238
 r23   Metal-only late change (sign-off)           signoff    +0.161   0.0        +0.078    0         0      914,109 um2   60,238
+r24   Release run of 1.1: make signoff from an    signoff    +0.162   0.0        +0.078    0         0      914,109 um2   60,238
+      empty clone of 9b72bce, both revisions
+r24   (late change, sign-off)                     signoff    +0.161   0.0        +0.078    0         0      914,109 um2   60,238
 ====  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
 
 The r19b and r20c rows give the repair stage's figures on its own

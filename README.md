@@ -14,9 +14,9 @@ leave through a 16-entry FIFO to the mirror formatter. The block is one
 flat level in IHP SG13G2 at 115 MHz, built with the project's own Yosys
 and OpenROAD Tcl flow.
 
-![Final layout of run r23](runs/layout.png)
+![Final layout of release run r24](runs/layout.png)
 
-The picture shows the final GDS of run r23 (Metal2 to Metal5 and
+The picture shows the final GDS of release run r24 (Metal2 to Metal5 and
 TopMetal1), drawn by `make layout-picture`: the ten SRAMs in two columns
 along the west and east edges, the read channels between their bands, the
 logic in the spine between the columns, and the 110 spare islands of
@@ -26,23 +26,25 @@ region, with two beside the FIFO count register.
 
 ## Targets and results
 
-Both revisions of release 1.1's development run r23 are **signed off**.
-`signoff run signoff/efg.toml` ends in SIGNOFF PASS (29 checks pass;
-frozen, rebuilt, levels, faults and record not applicable), and
-`signoff run signoff/efg_eco.toml` in SIGNOFF PASS (30 checks pass, the
+**Release 1.1 is commit 9b72bce**, and both of its revisions are **signed
+off**. Its release run r24 was one uninterrupted `make signoff` in an empty
+clone of that commit (runs/r24_release_1_1.rst). In it,
+`signoff run signoff/efg.toml --record` ended in SIGNOFF PASS (28 checks pass;
+lock, frozen, rebuilt, levels, faults and record not applicable, the lock
+because the clone has no locked copy beside it), and
+`signoff run signoff/efg_eco.toml --record` in SIGNOFF PASS (29 checks pass, the
 frozen check among them: the late change changes no cell, no placement,
-no clock tree and no base layer of the base). No miss remains, and
-signoff/pending is empty. The release run of 1.1 (one uninterrupted
-`make signoff` from an empty checkout) has not been made, so release 1.1
-is not stated yet.
+no clock tree and no base layer of the base). After it,
+`signoff run --release` ended in SIGNOFF PASS on both revisions. No miss
+remains, and signoff/pending is empty. The commits after 9b72bce change
+only documentation and run records.
 
-The figures come from run r23, the development build of release 1.1 on
-this machine (runs/r23_spare_islands.rst). Its stages were built by
-several make runs while the flow was changed, so it is not the release
-run. The recorded sign-off runs wrote runs/signoff.csv. Release 1.0's
-figures (run r21c) stand beside them for comparison.
+The figures come from release run r24, which wrote runs/signoff.csv. Every
+figure in the table equals that of run r23, the development build of
+release 1.1 (runs/r23_spare_islands.rst). Release 1.0's figures (run r21c)
+stand beside them for comparison.
 
-| Target | Specification | Base `efg` (run r23) | Late change `efg_eco` (on r23) | Base, release 1.0 (run r21c) |
+| Target | Specification | Base `efg` (release run r24) | Late change `efg_eco` (on r24) | Base, release 1.0 (run r21c) |
 |---|---|---|---|---|
 | Setup, core_clk | 8.695 ns at slow, 5% OCV, extracted | +0.162 ns at slow; +1.297 ns typical, +1.837 ns fast | +0.161 ns at slow; +1.301 ns typical, +1.839 ns fast | +0.088 ns at slow |
 | Hold | 50 ps uncertainty, every corner | +0.263 ns slow, +0.152 ns typical, +0.078 ns fast | +0.263 / +0.152 / +0.078 ns | +0.032 ns fast |
@@ -99,12 +101,14 @@ metal-only change on the base's final database, then come its scan,
 reset and stop threshold simulations, GDS, views and hand-off folder, and
 `signoff run signoff/efg_eco.toml --record`. The target fails at the end
 if any step failed, and names them. `make handoff` gathers the base's
-views with a manifest in build/handoff/efg/. It runs outside CI. Its
-stage times in run r23 on this project's machine (15 cores, 47 GB) are
-given in runs/r23_spare_islands.rst, section 8: about 3 hours up to the
-fourth repair pass and about 4 hours in all, detailed routing at 14
-threads. On a machine that routes 1.66 times slower it would take about
-six and a half hours.
+views with a manifest in build/handoff/efg/. It runs outside CI. In
+release run r24 on this project's machine (15 cores, 47 GB, the make
+pinned to 14 of them, detailed routing and the repair passes at 14
+threads) it took 3 h 31 min from an empty clone: 2 h 30 min up to the end
+of the fourth repair pass and 61 min for the final database, views, checks,
+the late change and both sign-off runs (runs/r24_release_1_1.rst, section
+2). On a machine that routes 1.66 times slower it would take about
+5 h 50 min.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make global_route`, `make route`, `make route_repair` (the first repair
@@ -148,31 +152,29 @@ r21c. Release 1.0 stays buildable from its commit.
 
 **Release 1.1** puts spare islands into the base and makes the late change
 on them in the metal layers alone, so that both revisions share every base
-layer (physical plan, section 9; eco/README.rst, section 4). Run r23 is its
-development build: the last stages (the fourth repair pass, the final
-database and both sign-off runs) ran at commit 0f44c07, whose flow this
-commit keeps. Both revisions ended in SIGNOFF PASS. The late change uses
-island 1, beside the FIFO count register, with 18 nets rerouted and every
-other wire held (runs/r23_spare_islands.rst, section 7).
+layer (physical plan, section 9; eco/README.rst, section 4). It is commit
+9b72bce, made by release run r24: one uninterrupted `make signoff` in an
+empty clone of that commit, followed by `signoff run --release` on both
+revisions, all ending in SIGNOFF PASS (runs/r24_release_1_1.rst). Every
+figure of both sign-off reports equals that of run r23, its development
+build (runs/r23_spare_islands.rst). The late change uses island 1, beside
+the FIFO count register, with 18 nets rerouted and every other wire held
+(runs/r23_spare_islands.rst, section 7).
 
 Open:
 
-* The release run of 1.1 has not been made: one uninterrupted
-  `make signoff` from an empty checkout of the release commit, followed by
-  `signoff run --release` on both revisions. Run r23 built the same stages
-  in several make runs while the flow changed. The release run should be
-  started at the start of a session.
 * `make signoff` does not reach about five hours on the slower machine
-  (issue of the release run's time). Detailed routing at 14 threads took
-  2,759 s against 6,577 s at 8, but the four repair passes on the routed
-  wires did not get shorter (6,792 s in r23 against 5,603 s in r22), and
-  the whole run would take about six and a half hours there
-  (runs/r23_spare_islands.rst, section 8). Timing the changed nets on
-  global routes stopped with RSZ-0074 on a small block, and the extraction
-  of the routed nets reads 0.96 to 1.13 times their estimates by length
-  class, so the estimate of long nets is not what leaves misses for the
-  later passes (section 4). Four passes remain, the third and fourth buffering the
-  SRAM pins.
+  (issue of the release run's time). It took 3 h 31 min on this machine in
+  release run r24, which would be about 5 h 50 min there
+  (runs/r24_release_1_1.rst, section 4). Detailed routing is 90% of the
+  first two repair passes' time: after 60 to 120 new buffers the router
+  starts from 3,000 to 8,000 markers and spends up to 640 s on a few
+  stubborn tiles. Timing the changed nets on global routes stopped with
+  RSZ-0074 on a small block, and the extraction of the routed nets reads
+  0.96 to 1.13 times their estimates by length class, so the estimate of
+  long nets is not what leaves misses for the later passes
+  (runs/r23_spare_islands.rst, section 4). Four passes remain, the third
+  and fourth buffering the SRAM pins.
 * 54 input ports have a hold delay cell at the pin ahead of their port
   buffer, which hold repair at the clock tree put on the port net. No port
   is buffered twice any more. Setting the port nets dont_touch at
@@ -181,9 +183,6 @@ Open:
 * The spare flops are not dont_touch (a dont_touch flop stops the tree
   builder, the scan enable's port buffer and hold buffers on its scan
   links); the spare check of every stage holds them instead.
-* The settings that the Makefile passes to a repair pass in its recipe
-  (REPAIR_MACRO_PINS, REPAIR_RESIZE_EXTRACTED) are not part of the pass's
-  content hash, so changing them alone reruns nothing.
 * The flow's own timing reads setup about 0.17 ns worse than sign-off's
   (-0.009 against +0.162 ns at slow on run r23); the flow's repair sees the
   slow and fast corners only.
