@@ -25,7 +25,7 @@ export SRAM_BRANCH_BUFFER SRAM_BRANCH_SLOWER HOLD_MARGIN SETUP_MARGIN GRT_HOLD_M
 export DPL_DISPLACEMENT STOP_NET SCAN_STRIPE ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ITERATIONS FILL_CELLS ROUTE_THREADS RCX_RULES
 export MACRO_PIN_SLEW MACRO_PIN_CAP MACRO_PIN_BUFFER
 export SPARE_PITCH SPARE_FINE_PITCH SPARE_FINE_AREAS SPARE_STOP
-export KIT_RCX_RULES CUT_RESISTANCE RC_SCALE_SLOW RC_SCALE_FAST MAX_FANOUT PORT_BUFFER FINAL_SOURCE ROUTED_SLEW_MARGIN ROUTED_CAP_MARGIN
+export KIT_RCX_RULES CUT_RESISTANCE RC_SCALE_SLOW RC_SCALE_FAST MAX_FANOUT PORT_BUFFER FINAL_SOURCE ROUTED_SLEW_MARGIN ROUTED_CAP_MARGIN REPAIR_ROUNDS
 export TMPDIR := /tmp
 
 OPENROAD     := openroad -no_init -exit
@@ -95,18 +95,18 @@ $(BUILD)/hash/extract: FORCE
 	$(call hash,$@,$(SETTINGS) $(SCRIPTS)/extract.tcl)
 
 $(BUILD)/hash/route_repair: FORCE
-	$(call hash,$@,$(SCRIPTS)/spares.tcl $(SCRIPTS)/antennas.tcl $(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/clock_report.tcl)
+	$(call hash,$@,$(SCRIPTS)/spares.tcl $(SCRIPTS)/antennas.tcl $(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/repair_rounds.tcl $(SCRIPTS)/spef_merge.py $(SCRIPTS)/clock_report.tcl)
 
 # The further repair passes run one script; the rule gives each its input,
 # output and report names, whether it buffers the SRAM pins and whether it
 # sizes up the cells over their capacitance limit on the extraction.
 # The settings on the recipe line go into the content hash too.
-PASS_route_repair2 := REPAIR_IN=5_3_repair REPAIR_OUT=5_4_repair2 REPAIR_STAGE=route_repair2 REPAIR_MACRO_PINS=0 REPAIR_RESIZE_EXTRACTED=0
+PASS_route_repair2 := REPAIR_IN=5_3_repair REPAIR_OUT=5_4_repair2 REPAIR_STAGE=route_repair2 REPAIR_MACRO_PINS=1 REPAIR_RESIZE_EXTRACTED=1
 PASS_route_repair3 := REPAIR_IN=5_4_repair2 REPAIR_OUT=5_5_repair3 REPAIR_STAGE=route_repair3 REPAIR_MACRO_PINS=1 REPAIR_RESIZE_EXTRACTED=1
 PASS_route_repair4 := REPAIR_IN=5_5_repair3 REPAIR_OUT=5_6_repair4 REPAIR_STAGE=route_repair4 REPAIR_MACRO_PINS=1 REPAIR_RESIZE_EXTRACTED=1
 
 $(BUILD)/hash/route_repair2 $(BUILD)/hash/route_repair3 $(BUILD)/hash/route_repair4: FORCE
-	$(call hash,$@,$(SCRIPTS)/spares.tcl $(SCRIPTS)/antennas.tcl $(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route_repair_again.tcl $(SCRIPTS)/clock_report.tcl,$(PASS_$(notdir $@)))
+	$(call hash,$@,$(SCRIPTS)/spares.tcl $(SCRIPTS)/antennas.tcl $(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/route_repair_again.tcl $(SCRIPTS)/repair_rounds.tcl $(SCRIPTS)/spef_merge.py $(SCRIPTS)/clock_report.tcl,$(PASS_$(notdir $@)))
 
 $(BUILD)/hash/final: FORCE
 	$(call hash,$@,$(SCRIPTS)/spares.tcl $(SCRIPTS)/port_buffers.tcl $(SETTINGS) $(SDC_FUNC) $(SCRIPTS)/final.tcl)
@@ -285,10 +285,11 @@ test:
 # Every step runs even when an earlier one fails, and the target fails at the
 # end if any did, so that one run shows every miss. Steps that do not depend
 # on each other go side by side: the late change's sources and synthesis
-# with the base's stages; GDS, the three corners' views and the own checks
-# once the final database is made; then the base's sign-off run beside the
-# late change's steps (each sign-off run on SIGNOFF_JOBS jobs), since the
-# late change only reads the base's final database.
+# with the base's stages; once the final database is made, the late
+# change's chain (it reads only that database and its spare list) beside
+# the base's GDS, three corners' views and own checks; then the base's
+# sign-off run, still beside the late change's chain (each sign-off run on
+# SIGNOFF_JOBS jobs).
 SIGNOFF_EARLY := eco-copy eco-synth
 SIGNOFF_STEPS := gds views check-final gate-sims-6_final
 SIGNOFF_BASE  := signoff-run
@@ -297,12 +298,13 @@ SIGNOFF_ECO   := eco eco-gate-sims eco-views eco-signoff-run
 signoff:
 	@mkdir -p $(BUILD) $(LOG); failed=$(BUILD)/signoff_failed.txt; rm -f $$failed; touch $$failed; \
 	( for step in $(SIGNOFF_EARLY); do $(MAKE) $$step > $(LOG)/signoff_$$step.log 2>&1 \
-	    || { tail -20 $(LOG)/signoff_$$step.log; echo $$step >> $$failed; break; }; done ) & \
+	    || { tail -20 $(LOG)/signoff_$$step.log; echo $$step >> $$failed; break; }; done ) & early=$$!; \
 	$(MAKE) final || echo final >> $$failed; \
-	for step in $(SIGNOFF_STEPS); do ( $(MAKE) -j 3 $$step || echo $$step >> $$failed ) & done; \
-	wait; \
-	( for step in $(SIGNOFF_BASE); do $(MAKE) $$step || echo $$step >> $$failed; done ) & \
+	wait $$early; \
 	( for step in $(SIGNOFF_ECO); do $(MAKE) $$step || echo $$step >> $$failed; done ) & \
+	steps=""; for step in $(SIGNOFF_STEPS); do ( $(MAKE) -j 3 $$step || echo $$step >> $$failed ) & steps="$$steps $$!"; done; \
+	for pid in $$steps; do wait $$pid; done; \
+	( for step in $(SIGNOFF_BASE); do $(MAKE) $$step || echo $$step >> $$failed; done ) & \
 	wait; \
 	if [ -s $$failed ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $$failed)"; exit 1; fi
 

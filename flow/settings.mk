@@ -154,6 +154,10 @@ CUT_RESISTANCE      := Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1
 RC_SCALE_SLOW       := 1.12
 RC_SCALE_FAST       := 0.88
 MAX_FANOUT          := 8
+# Repair rounds of each pass at most: after each round, the nets that it
+# changed are timed on their global routes, and the next round repairs on
+# that (repair_rounds.tcl). A round that changes no cell ends them.
+REPAIR_ROUNDS       := 3
 # Further repair passes: an SRAM input over this extracted slew (ns, 80% of
 # the SRAM's 0.5952 ns at slow) or an SRAM output over this extracted load
 # (pF, 80% of its 0.064 pF) gets a buffer beside the pin
@@ -162,14 +166,14 @@ MACRO_PIN_CAP       := 0.0512
 MACRO_PIN_BUFFER    := sg13g2_buf_4
 ROUTED_SLEW_MARGIN  := 20
 ROUTED_CAP_MARGIN   := 20
-# Checkpoint that the final database is written from: the fourth repair
-# pass on the routed wires. On r20b at sign-off's corner factors the first
-# pass (route_repair.tcl) took setup from -1.210 to -0.770 ns on the flow's
-# figures (run r20d); the second (route_repair_again.tcl, on the first
-# pass's extraction) to -0.128 ns with 11 slew and 3 capacitance misses
-# (run r21); the third, which also buffers the SRAM pins over the limits,
-# left no slew miss, and the fourth sized up the one buffer over its
-# capacitance limit (run r21b). On run r23 the third pass, which sizes too
-# from then on, left one SRAM output over its load limit, which the fourth
-# buffers beside the pin.
-FINAL_SOURCE        := 5_6_repair4.odb
+# Checkpoint that the final database is written from: the third repair
+# pass on the routed wires. Up to release 1.1 four passes ran, since each
+# timed the nets that it changed on placement estimates, which read long
+# nets short: on run r24 the first pass believed +0.053 ns of setup at slow
+# and its routed extraction read -0.315 ns. With the changed nets timed on
+# their global routes between repair rounds (REPAIR_ROUNDS), the first
+# pass is expected to leave about what the third left. The second and the
+# third pass (route_repair_again.tcl) both buffer the SRAM pins over their
+# limits on the extraction and size up the cells over their capacitance
+# limit; the third is there for what the second's routing leaves.
+FINAL_SOURCE        := 5_5_repair3.odb

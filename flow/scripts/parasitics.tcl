@@ -8,11 +8,19 @@
 # Vias keep the extracted 20 ohm each. Folded into the length (0.061 vias per
 # um on average, mostly pin access on short nets), they made the long write
 # data nets read 0.5 ns of slew at the SRAM pins at global route (run r20a).
-set_layer_rc -layer Metal1 -resistance 0.44E-03 -capacitance 1.57E-04
-set_layer_rc -layer Metal2 -resistance 0.44E-03 -capacitance 1.57E-04
-set_layer_rc -layer Metal3 -resistance 0.44E-03 -capacitance 1.81E-04
-set_layer_rc -layer Metal4 -resistance 0.44E-03 -capacitance 1.79E-04
-set_layer_rc -layer Metal5 -resistance 0.44E-03 -capacitance 2.11E-04
+# The values stay in ::layer_rc (layer, resistance, capacitance), from which
+# the repair passes on the routed wires scale each corner's capacitance
+# (repair_rounds.tcl).
+set ::layer_rc {
+  Metal1 0.44E-03 1.57E-04
+  Metal2 0.44E-03 1.57E-04
+  Metal3 0.44E-03 1.81E-04
+  Metal4 0.44E-03 1.79E-04
+  Metal5 0.44E-03 2.11E-04
+}
+foreach {layer resistance capacitance} $::layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
 set_layer_rc -via Via1 -resistance 20.0E-3
 set_layer_rc -via Via2 -resistance 20.0E-3
 set_layer_rc -via Via3 -resistance 20.0E-3

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 load_checkpoint 5_2_route.odb
 source $::env(FLOW_DIR)/scripts/clock_report.tcl
 source $::env(FLOW_DIR)/scripts/antennas.tcl
+source $::env(FLOW_DIR)/scripts/repair_rounds.tcl
 
 set build   $::env(BUILD)
 set reports $build/reports
@@ -93,7 +94,17 @@ set_max_fanout $::env(MAX_FANOUT) [current_design]
 # sg13g2_buf_1 for loads of up to 180 fF, which took setup from -0.616 to
 # -0.879 ns once routed (run r20c). Estimating before reading the SPEF
 # stopped buffer_ports with EST-0104 (inconsistent parasitics state).
-read_both 5_2_route_kit
+# The estimates of changed nets take each corner's capacitance factor, as
+# in the further passes, both on placement and on global routes.
+lassign $::env(RC_SCALE_SLOW) slow_cap
+lassign $::env(RC_SCALE_FAST) fast_cap
+foreach {corner factor} [list slow $slow_cap fast $fast_cap] {
+  set_wire_rc -corner $corner -signal -resistance 0.60E-03 -capacitance [expr {1.82E-04 * $factor}]
+  set_wire_rc -corner $corner -clock  -resistance 0.60E-03 -capacitance [expr {1.82E-04 * $factor}]
+}
+scale_layer_rc
+set repair_spef 5_2_route_kit
+read_both $repair_spef
 est::set_parasitics_src placement
 report_stage $reports/route_repair_before.txt
 
@@ -150,36 +161,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "Routed repair: $port_buffers ports buffered by insert_buffer"
 
-repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN) -cap_margin $::env(ROUTED_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-
-# A resized cell keeps its name but grows over its neighbour, so only cells
-# whose location and master are unchanged are locked. A locked overlap
-# leaves shorts at the pins on Metal2 that no routing iteration can clear.
-set fixed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $locations $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
-  }
-}
-set_placement_padding -global -left 1 -right 1
-detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
-}
-
-# Padding is cleared before the checks, since check_placement would
-# otherwise flag every abutting pair of the routed placement.
-set_placement_padding -global -left 0 -right 0
-check_placement -verbose
-
-# The incremental global route puts back the old wire of a changed net,
-# spliced at the new cells, so the changed nets lose their wires after it.
-global_route -end_incremental -allow_congestion
+# Repair rounds, the last of which leaves the changed nets routed
+# globally (repair_rounds.tcl)
+repair_rounds route_repair
 set changed 0
 foreach net [$block getNets] {
   set name [$net getName]

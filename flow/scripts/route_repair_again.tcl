@@ -21,6 +21,7 @@ set ::clock_tree_built 1
 load_checkpoint $repair_in.odb
 source $::env(FLOW_DIR)/scripts/clock_report.tcl
 source $::env(FLOW_DIR)/scripts/antennas.tcl
+source $::env(FLOW_DIR)/scripts/repair_rounds.tcl
 
 set build   $::env(BUILD)
 set reports $build/reports
@@ -113,7 +114,9 @@ foreach {corner factor} [list slow $slow_cap fast $fast_cap] {
   set_wire_rc -corner $corner -signal -resistance 0.60E-03 -capacitance [expr {1.82E-04 * $factor}]
   set_wire_rc -corner $corner -clock  -resistance 0.60E-03 -capacitance [expr {1.82E-04 * $factor}]
 }
-read_both $repair_in
+scale_layer_rc
+set repair_spef $repair_in
+read_both $repair_spef
 est::set_parasitics_src placement
 report_stage $reports/${repair_stage}_before.txt
 
@@ -145,8 +148,10 @@ global_route -start_incremental
 # An SRAM input whose extracted slew is over MACRO_PIN_SLEW gets a buffer of
 # its own beside the pin; an SRAM output whose extracted load is over
 # MACRO_PIN_CAP gets one beside the pin that drives all its loads. The
-# Makefile turns this on from the third pass (REPAIR_MACRO_PINS), on the
-# second pass's extraction, the order that run r21b tried.
+# Makefile turns it on (REPAIR_MACRO_PINS) in the second and third pass.
+# Up to release 1.1 it ran from the third of four passes, on the second
+# pass's extraction, the order that run r21b tried; with the repair rounds
+# the first pass leaves about what the second did then.
 proc net_load {net corner} {
   sta::redirect_string_begin
   report_net -corner $corner -digits 4 [get_full_name $net]
@@ -246,36 +251,9 @@ foreach line [split $text "\n"] {
 }
 puts "Repair again ($repair_stage): $resized cells over the capacitance limit sized up"
 
-repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN) -cap_margin $::env(ROUTED_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-
-# A resized cell keeps its name but grows over its neighbour, so only cells
-# whose location and master are unchanged are locked. A locked overlap
-# leaves shorts at the pins on Metal2 that no routing iteration can clear.
-set fixed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $locations $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
-  }
-}
-set_placement_padding -global -left 1 -right 1
-detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
-}
-
-# Padding is cleared before the checks, since check_placement would
-# otherwise flag every abutting pair of the routed placement.
-set_placement_padding -global -left 0 -right 0
-check_placement -verbose
-
-# The incremental global route puts back the old wire of a changed net,
-# spliced at the new cells, so the changed nets lose their wires after it.
-global_route -end_incremental -allow_congestion
+# Repair rounds, the last of which leaves the changed nets routed
+# globally (repair_rounds.tcl)
+repair_rounds $repair_stage
 set changed 0
 foreach net [$block getNets] {
   set name [$net getName]
