@@ -251,6 +251,15 @@ foreach line [split $text "\n"] {
 }
 puts "Repair again ($repair_stage): $resized cells over the capacitance limit sized up"
 
+# The SRAM pin buffers stand where insert_buffer put them, at the pin over
+# the SRAM's edge, and the sized-up cells over their neighbours. They are
+# legalized here against the pass's starting placement, since the first
+# round's snapshot would otherwise lock them where they stand (run r25:
+# DPL-0033, 80 buffers off the sites).
+if {$macro_inputs + $macro_outputs + $resized > 0} {
+  legalize_changed $locations
+}
+
 # Repair rounds, the last of which leaves the changed nets routed
 # globally (repair_rounds.tcl)
 repair_rounds $repair_stage
