@@ -22,7 +22,8 @@ to r22 in r21_repair_passes.rst. Run r23 is recorded in
 r23_spare_islands.rst; its stages ran in several make runs while the flow
 changed, and detailed routing and the repair passes used 14 threads. Run
 r24, the release run of release 1.1, is recorded in r24_release_1_1.rst;
-its figures equal r23's. From r20 the
+its figures equal r23's. Run r25, the repair passes in rounds timed on
+global routes (three passes), is recorded in r25_repair_rounds.rst. From r20 the
 estimates use layer values fitted to the kit's extraction, so the grt rows
 before and after r20 do not compare directly.
 The r16 row gives sign-off's figures on the routed database (setup at slow
@@ -76,6 +77,10 @@ r23   Metal-only late change (sign-off)           signoff    +0.161   0.0       
 r24   Release run of 1.1: make signoff from an    signoff    +0.162   0.0        +0.078    0         0      914,109 um2   60,238
       empty clone of 9b72bce, both revisions
 r24   (late change, sign-off)                     signoff    +0.161   0.0        +0.078    0         0      914,109 um2   60,238
+r25   Repair rounds on global routes, pass 1      route      -0.149   -0.474     +0.045    0         0      --            --
+r25   Three passes (pass 3)                       route      -0.068   -0.068     +0.051    0         0      --            --
+r25   (sign-off, base)                            signoff    +0.107   0.0        +0.075    0         0      914,106 um2   --
+r25   (late change, sign-off)                     signoff    +0.106   0.0        +0.075    0         0      914,106 um2   --
 ====  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
 
 The r19b and r20c rows give the repair stage's figures on its own

@@ -36,8 +36,9 @@ because the clone has no locked copy beside it), and
 frozen check among them: the late change changes no cell, no placement,
 no clock tree and no base layer of the base). After it,
 `signoff run --release` ended in SIGNOFF PASS on both revisions. No miss
-remains, and signoff/pending is empty. The commits after 9b72bce change
-only documentation and run records.
+remains, and signoff/pending is empty. The commits after 9b72bce up to
+d9f63a2 change only documentation and run records; commits f25fea9 and
+9d19f8a change the repair passes, and run r25 (below) built them.
 
 The figures come from release run r24, which wrote runs/signoff.csv. Every
 figure in the table equals that of run r23, the development build of
@@ -91,30 +92,37 @@ and the gate-level scan shift and four-state reset simulations of the
 placed netlist with their deliberately broken inputs. `.ci/run` calls it.
 
 `make signoff` builds the routed database of the base revision with its
-spare islands and its four repair passes on the routed wires, its GDS and
-the three corners' views side by side, runs the floorplan check on the
-final database and the scan shift and four-state reset simulations of the
-final netlist. The late change's sources are patched and synthesized
-while the base is built. Then `signoff run signoff/efg.toml --record` and
-the late change go side by side: `eco` runs flow/scripts/eco.tcl, the
-metal-only change on the base's final database, then come its scan,
-reset and stop threshold simulations, GDS, views and hand-off folder, and
-`signoff run signoff/efg_eco.toml --record`. The target fails at the end
-if any step failed, and names them. `make handoff` gathers the base's
-views with a manifest in build/handoff/efg/. It runs outside CI. In
-release run r24 on this project's machine (15 cores, 47 GB, the make
-pinned to 14 of them, detailed routing and the repair passes at 14
-threads) it took 3 h 31 min from an empty clone: 2 h 30 min up to the end
-of the fourth repair pass and 61 min for the final database, views, checks,
-the late change and both sign-off runs (runs/r24_release_1_1.rst, section
-2). On a machine that routes 1.66 times slower it would take about
-5 h 50 min.
+spare islands and its three repair passes on the routed wires, each
+repairing in up to three rounds with the changed nets timed on their
+global routes (flow/scripts/repair_rounds.tcl), then its GDS and the three
+corners' views side by side, runs the floorplan check on the final
+database and the scan shift and four-state reset simulations of the final
+netlist. The late change's sources are patched and synthesized while the
+base is built, and its chain starts once the base's final database is
+made: `eco` runs flow/scripts/eco.tcl, the metal-only change on the base's
+final database, then come its scan, reset and stop threshold simulations,
+GDS, views and hand-off folder, and `signoff run signoff/efg_eco.toml
+--record`. `signoff run signoff/efg.toml --record` runs beside it once the
+base's own checks have ended. The target fails at the end if any step
+failed, and names them. `make handoff` gathers the base's views with a
+manifest in build/handoff/efg/. It runs outside CI. Detailed routing and
+the repair passes use 14 threads (ROUTE_THREADS in flow/settings.mk);
+results repeat exactly only at one thread count. In
+release run r24 (commit 9b72bce, four passes) it took 3 h 31 min from an
+empty clone on this project's machine (15 cores, 47 GB, the make pinned to
+14 of them). Run r25 (three passes with repair rounds) took 4 h 2 min in
+two makes, since its second pass stopped once on a placement error fixed
+by commit 9d19f8a: 2 h 52 min up to the end of the last pass and 57 min
+from there to the end of the late change's sign-off
+(runs/r25_repair_rounds.rst, section 5). On a machine that routes 1.66
+times slower that would be about 6 h 40 min.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make global_route`, `make route`, `make route_repair` (the first repair
-pass on the routed wires), `make route_repair2`, `make route_repair3` and
-`make route_repair4` (the further passes, each on the extraction of the
-one before; the final database is built from the fourth), `make negative-checks`, `make unit-area` (each unit's
+pass on the routed wires), `make route_repair2` and `make route_repair3`
+(the further passes, each on the extraction of the one before; the final
+database is built from the third), `make route_repair4` (a fourth pass, by
+hand only), `make negative-checks`, `make unit-area` (each unit's
 synthesized area), `bash tb/run_bench.sh` (top bench alone),
 `bash tb/run_issue_bench.sh` (issue controller bench alone) and
 `python3 tests/gen_cases.py` (regenerates the model's cases in
@@ -161,20 +169,32 @@ build (runs/r23_spare_islands.rst). The late change uses island 1, beside
 the FIFO count register, with 18 nets rerouted and every other wire held
 (runs/r23_spare_islands.rst, section 7).
 
+**Run r25** built the base and the late change with the flow as it now
+stands (commit 9d19f8a): three repair passes on the routed wires, each
+repairing in rounds with the nets that it changes timed on their global
+routes. Both revisions ended in SIGNOFF PASS (base 28 checks, late change
+29), with setup +0.107 ns at slow and hold +0.075 ns at fast, every figure
+at least as good as release 1.0's and setup 0.055 ns short of release
+1.1's margin (runs/r25_repair_rounds.rst, section 4; recorded figures in
+runs/r25_signoff.csv, layout in runs/r25_layout.png). It ran in two makes
+and `signoff run --release` was not run on it, so it is not a release; the
+table above stays release 1.1's.
+
 Open:
 
 * `make signoff` does not reach about five hours on the slower machine
-  (issue of the release run's time). It took 3 h 31 min on this machine in
-  release run r24, which would be about 5 h 50 min there
-  (runs/r24_release_1_1.rst, section 4). Detailed routing is 90% of the
-  first two repair passes' time: after 60 to 120 new buffers the router
-  starts from 3,000 to 8,000 markers and spends up to 640 s on a few
-  stubborn tiles. Timing the changed nets on global routes stopped with
-  RSZ-0074 on a small block, and the extraction of the routed nets reads
-  0.96 to 1.13 times their estimates by length class, so the estimate of
-  long nets is not what leaves misses for the later passes
-  (runs/r23_spare_islands.rst, section 4). Four passes remain, the third
-  and fourth buffering the SRAM pins.
+  (issue of the release run's time), and run r25 was not one
+  uninterrupted run. The repair rounds cut the passes from four to three,
+  with the first pass leaving about what two left before, but not the
+  time: detailed routing is still most of each pass, and the first pass
+  took 1,695 s longer than r24's on the same input, its router held up on
+  a few stubborn tiles (runs/r25_repair_rounds.rst, sections 5 and 6).
+* The repair rounds count changed cells, not pin swaps: a round that only
+  swaps pins ends them, and swapped nets keep their old extracted wires in
+  the rounds' timing (STA-1651 warnings). The first pass would also lock a
+  port buffer that it inserts where insert_buffer put it, as the further
+  passes did with their SRAM pin buffers before commit 9d19f8a; no port
+  needs one in this design, so it has not happened.
 * 54 input ports have a hold delay cell at the pin ahead of their port
   buffer, which hold repair at the clock tree put on the port net. No port
   is buffered twice any more. Setting the port nets dont_touch at
