@@ -14,10 +14,12 @@ route_repair_again.tcl on the extraction of the pass before) reads every
 routed net from its extraction and times the nets that it changes on
 placement estimates until they are routed. A trial on run r24's routed
 database (build of commit 9b72bce, 5_2_route.odb and its extraction)
-measured what that costs. The first pass's repair ended believing setup
-at +0.053 ns at slow and hold at +0.050 ns; the routed extraction of the
-same change read -0.315 ns (TNS -4.238 ns), which the three further
-passes then had to mend.
+measured what that costs, with a scratch copy of route_repair.tcl that
+prints the timing after each step and stops before detailed routing (not
+committed). The first pass's repair ended believing setup at +0.053 ns at
+slow and hold at +0.050 ns, as in run r24; r24's routed extraction of the
+same change read -0.315 ns (TNS -4.238 ns), which its three further passes
+then had to mend.
 
 In the same trial session, after the pass's incremental global route, the
 nets that the pass had changed were estimated from their global routes
@@ -108,8 +110,8 @@ three antenna rounds took 6 minutes more, and the pass had run 3,632 s
 when it stopped at its spare check, since the trial folder held no spare
 list. The spare check, the extraction and the reports were then run on
 its unchecked database by a short script with the same steps
-(spare check passed). The last 20 minutes of the trial ran beside the
-first stages of run r25.
+(spare check passed), on the fifteenth core beside run r25's first
+stages; the trial pass itself ended a minute after run r25 started.
 
 The figures after the first pass, each on its own extraction at sign-off's
 corner factors (flow's figures), are given in the following table with
@@ -128,15 +130,16 @@ Capacitance misses     1             6             1             6
 Fanout misses          4             5             3             --
 =====================  ============  ============  ============  ============
 
-The first pass with rounds leaves about what two passes left before: five
+The first pass with rounds leaves less than r24's first pass and more
+than its second: five
 endpoints under zero at slow, the worst through an sg13g2_nor4_1 that
 drives 48 fF at 1.28 ns of slew, and slew misses only at SRAM inputs
 (write data and address pins of bank_r0_c0, bank_r1_c0, bank_r3_c1,
 bank_r0_c1, bank_r1_c1 and set0 of the tile store), which the second
 pass's SRAM pin buffers are for. What the rounds still misread, -0.149 ns
-routed against +0.007 ns after the third round, comes from detailed
-routing: detours against global routes, neighbours ripped up and routed
-again, and pin-swapped nets.
+routed against +0.007 ns after the third round, was not traced net by
+net; the likely sources are detours of the detailed routes against the
+global ones, neighbours ripped up and routed again, and pin-swapped nets.
 
 The rounds do not make the pass faster. The router's time goes to the
 same few stubborn tiles, and with more nets changed it took longer here
