@@ -102,7 +102,7 @@ $(BUILD)/hash/route_repair: FORCE
 # sizes up the cells over their capacitance limit on the extraction.
 # The settings on the recipe line go into the content hash too.
 PASS_route_repair2 := REPAIR_IN=5_3_repair REPAIR_OUT=5_4_repair2 REPAIR_STAGE=route_repair2 REPAIR_MACRO_PINS=1 REPAIR_RESIZE_EXTRACTED=1
-PASS_route_repair3 := REPAIR_IN=5_4_repair2 REPAIR_OUT=5_5_repair3 REPAIR_STAGE=route_repair3 REPAIR_MACRO_PINS=1 REPAIR_RESIZE_EXTRACTED=1
+PASS_route_repair3 := REPAIR_IN=5_4_repair2 REPAIR_OUT=5_5_repair3 REPAIR_STAGE=route_repair3 REPAIR_MACRO_PINS=1 REPAIR_RESIZE_EXTRACTED=1 REPAIR_SKIP_WNS=$(REPAIR3_SKIP_WNS)
 PASS_route_repair4 := REPAIR_IN=5_5_repair3 REPAIR_OUT=5_6_repair4 REPAIR_STAGE=route_repair4 REPAIR_MACRO_PINS=1 REPAIR_RESIZE_EXTRACTED=1
 
 $(BUILD)/hash/route_repair2 $(BUILD)/hash/route_repair3 $(BUILD)/hash/route_repair4: FORCE

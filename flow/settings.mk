@@ -177,3 +177,8 @@ ROUTED_CAP_MARGIN   := 20
 # limits on the extraction and size up the cells over their capacitance
 # limit; the third is there for what the second's routing leaves.
 FINAL_SOURCE        := 5_5_repair3.odb
+# The third pass writes its input as its output when that input meets
+# setup at slow to within this (ns) on the flow's extraction, hold, and every
+# slew and capacitance limit (route_repair_again.tcl). The flow's extraction
+# has read setup 0.17 to 0.18 ns below sign-off's (runs r24 and r25).
+REPAIR3_SKIP_WNS    := -0.08

@@ -9,6 +9,18 @@ source $::env(FLOW_DIR)/scripts/clock_report.tcl
 set reports $::env(BUILD)/reports
 
 # ----------------------------------------------------------------------------
+# Layer values at each corner's capacitance factor
+# ----------------------------------------------------------------------------
+# The global-route estimates take the fitted layer values at the capacitance
+# factor that sign-off times each corner at (slow 1.12, fast 0.88), as the
+# repair passes on the routed wires do. Up to run r25 this stage timed slow
+# on the nominal values: it ended at -0.095 ns of setup at slow, and the
+# routed extraction at sign-off's factors read -0.688 ns (TNS -35.7 ns), which
+# the first repair pass on the routed wires then mended over 326 cells and
+# 726 nets routed again, the longest stage of the flow after detailed routing.
+scale_layer_rc
+
+# ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
 # The tracks on the cell grid are made with the floorplan. Metal2 is held

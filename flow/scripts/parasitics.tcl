@@ -9,8 +9,8 @@
 # um on average, mostly pin access on short nets), they made the long write
 # data nets read 0.5 ns of slew at the SRAM pins at global route (run r20a).
 # The values stay in ::layer_rc (layer, resistance, capacitance), from which
-# the repair passes on the routed wires scale each corner's capacitance
-# (repair_rounds.tcl).
+# global routing and the repair passes on the routed wires scale each
+# corner's capacitance (scale_layer_rc below).
 set ::layer_rc {
   Metal1 0.44E-03 1.57E-04
   Metal2 0.44E-03 1.57E-04
@@ -20,6 +20,20 @@ set ::layer_rc {
 }
 foreach {layer resistance capacitance} $::layer_rc {
   set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+# Layer values of each corner: the values above are fitted to the rules'
+# nominal extraction, and sign-off times slow at RC_SCALE_SLOW and fast at
+# RC_SCALE_FAST. Global routing and the repair passes on the routed wires
+# estimate with these (global_route.tcl, repair_rounds.tcl).
+proc scale_layer_rc {} {
+  lassign $::env(RC_SCALE_SLOW) slow_cap
+  lassign $::env(RC_SCALE_FAST) fast_cap
+  foreach {corner factor} [list slow $slow_cap fast $fast_cap] {
+    foreach {layer resistance capacitance} $::layer_rc {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $factor}]
+    }
+  }
 }
 set_layer_rc -via Via1 -resistance 20.0E-3
 set_layer_rc -via Via2 -resistance 20.0E-3

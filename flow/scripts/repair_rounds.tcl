@@ -23,22 +23,6 @@
 # ::repair_spef (the pass's extraction, without the _slow or _fast suffix).
 
 # ----------------------------------------------------------------------------
-# Layer values of each corner
-# ----------------------------------------------------------------------------
-# parasitics.tcl fits them to the rules' nominal extraction, and sign-off
-# times slow at RC_SCALE_SLOW and fast at RC_SCALE_FAST.
-proc scale_layer_rc {} {
-  lassign $::env(RC_SCALE_SLOW) slow_cap
-  lassign $::env(RC_SCALE_FAST) fast_cap
-  foreach {corner factor} [list slow $slow_cap fast $fast_cap] {
-    foreach {layer resistance capacitance} $::layer_rc {
-      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
-        -capacitance [expr {$capacitance * $factor}]
-    }
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Placement of every cell, and the cells changed since a snapshot
 # ----------------------------------------------------------------------------
 proc placement_snapshot {} {

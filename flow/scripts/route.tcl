@@ -23,7 +23,9 @@ check_placement -verbose
 # The routing layers set above (Metal2 to Metal5) bound the router, which
 # runs until it is clean.
 set route_args [list -output_drc $reports/route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+# The first call writes its markers after each iteration (route_drc.rpt-N),
+# to show where the router spends its last iterations.
+detailed_route {*}$route_args -drc_report_iter_step 1
 
 # ----------------------------------------------------------------------------
 # Antennas on the routed wires

@@ -218,7 +218,10 @@ foreach net [$block getNets] {
   }
 }
 puts "Routed repair: $slanted slanted wires removed"
-detailed_route -output_drc $reports/route_repair_drc.rpt -verbose 1
+# The markers after each iteration (route_repair_drc.rpt-N) show where the
+# router spends its last iterations: in run r25, over half an hour on 150 to
+# 6 markers, at about one core.
+detailed_route -output_drc $reports/route_repair_drc.rpt -verbose 1 -drc_report_iter_step 1
 
 # ----------------------------------------------------------------------------
 # Antennas and fill

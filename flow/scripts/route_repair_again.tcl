@@ -121,6 +121,61 @@ est::set_parasitics_src placement
 report_stage $reports/${repair_stage}_before.txt
 
 # ----------------------------------------------------------------------------
+# A pass with nothing to mend
+# ----------------------------------------------------------------------------
+# With REPAIR_SKIP_WNS set (the third pass), a pass whose input already
+# meets setup at slow to within it, hold, and every slew and capacitance
+# limit on the extraction writes its input as its output and routes nothing.
+# The flow's extraction has read setup 0.17 to 0.18 ns below sign-off's on
+# the same database (runs r24 and r25), and run r25's third pass, at 642 s,
+# left the flow's worst endpoint where the second had left it (-0.068 ns).
+proc stage_figures {file_name} {
+  set figures [dict create]
+  set file [open $file_name]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(setup WNS|hold WNS|slew misses|capacitance misses)\s+(\S+)} $line -> name value]} {
+      dict set figures $name $value
+    }
+  }
+  close $file
+  foreach name {{setup WNS} {hold WNS} {slew misses} {capacitance misses}} {
+    # A plain decimal only: no infinity (no path timed), no NaN.
+    if {![dict exists $figures $name] || ![regexp {^-?[0-9]+(\.[0-9]+)?$} [dict get $figures $name]]} {
+      error "route_repair_again: no $name in $file_name"
+    }
+  }
+  return $figures
+}
+if {[info exists ::env(REPAIR_SKIP_WNS)] && $::env(REPAIR_SKIP_WNS) ne ""} {
+  set before [stage_figures $reports/${repair_stage}_before.txt]
+  if {[dict get $before {setup WNS}] >= $::env(REPAIR_SKIP_WNS) && [dict get $before {hold WNS}] >= 0
+      && [dict get $before {slew misses}] == 0 && [dict get $before {capacitance misses}] == 0} {
+    puts "Repair again ($repair_stage): nothing to mend (setup WNS [dict get $before {setup WNS}] ns,\
+      at least $::env(REPAIR_SKIP_WNS) ns; hold WNS [dict get $before {hold WNS}] ns; no slew or\
+      capacitance miss): the input is written as the output"
+    source $::env(FLOW_DIR)/scripts/spares.tcl
+    spares_check $repair_stage
+    write_db $build/$repair_out.odb
+    foreach suffix {"" _slow _fast} {
+      file copy -force $build/$repair_in$suffix.spef $build/$repair_out$suffix.spef
+    }
+    set file [open $reports/${repair_stage}_after.txt w]
+    puts $file "# Pass skipped: its input ($repair_in) is its output; figures as before"
+    close $file
+    exec cat $reports/${repair_stage}_before.txt >> $reports/${repair_stage}_after.txt
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+      -fields {slew cap fanout} -digits 3 > $reports/${repair_stage}_setup.txt
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+      -digits 3 > $reports/${repair_stage}_hold.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+      > $reports/${repair_stage}_drv.txt
+    clock_report $reports/${repair_stage}_clock.txt
+    exit
+  }
+  puts "Repair again ($repair_stage): the input leaves something to mend; the pass runs"
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # As in the first pass: only new and resized cells may move, and nets whose
@@ -317,7 +372,7 @@ foreach net [$block getNets] {
   }
 }
 puts "Routed repair: $slanted slanted wires removed"
-detailed_route -output_drc $reports/${repair_stage}_drc.rpt -verbose 1
+detailed_route -output_drc $reports/${repair_stage}_drc.rpt -verbose 1 -drc_report_iter_step 1
 
 # ----------------------------------------------------------------------------
 # Antennas and fill
