@@ -33,7 +33,7 @@ LOG           = $(BUILD)/logs
 REPORTS       = $(BUILD)/reports
 TIME          = /usr/bin/env time -f "%e s, %M kB" -o $(LOG)/$(1).time
 
-.PHONY: eco-synth eco-views eco-signoff-run handoff unit-area run-klayout signoff signoff-run check-final xcheck-synth run-script synth floorplan pdn global_place place cts global_route route route_repair route_repair2 route_repair3 route_repair4 ci-flow ci-checks early check-floorplan negative-checks test clean FORCE
+.PHONY: script-checks eco-synth eco-views eco-signoff-run handoff unit-area run-klayout signoff signoff-run check-final xcheck-synth run-script synth floorplan pdn global_place place cts global_route route route_repair route_repair2 route_repair3 route_repair4 ci-flow ci-checks early check-floorplan negative-checks test clean FORCE
 
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_1_floorplan.odb
@@ -278,6 +278,11 @@ test:
 	$(MAKE) check-floorplan
 	$(MAKE) negative-checks
 	$(MAKE) xcheck-synth gate-sims-3_2_place
+	$(MAKE) script-checks
+
+# spef_merge.py and the third pass's stage_figures on good and bad inputs
+script-checks:
+	python3 flow/tests/script_checks.py
 
 # ----------------------------------------------------------------------------
 # Sign-off from a clean checkout: GDS, hand-off views, own checks, signoff
