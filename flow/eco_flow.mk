@@ -19,7 +19,17 @@ ECO_COUNT          := fifo_count
 # changed net fails the change, so the cap only shortens a failing run.
 ECO_DRT_ITERATIONS := 20
 
-export ECO_COUNT ECO_DRT_ITERATIONS
+# The router's checker on the spliced wires (eco_route.tcl, check_spliced),
+# over the changed nets' pins and this margin (um). A marker on a changed net
+# is blocked on its layer, this much wider on each side (um), and the changed
+# nets are routed again, at most this many times. The scratch route holds
+# the other nets as special wires and missed a spacing to one of them in run
+# r26, which sign-off's routing check found.
+ECO_CHECK_MARGIN   := 20
+ECO_CHECK_GROW     := 0.3
+ECO_CHECK_ROUNDS   := 3
+
+export ECO_COUNT ECO_DRT_ITERATIONS ECO_CHECK_MARGIN ECO_CHECK_GROW ECO_CHECK_ROUNDS
 
 # final.tcl reads the checkpoint that FINAL_SOURCE names, so the change is
 # written under that name and final.tcl serves both revisions.

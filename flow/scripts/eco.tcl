@@ -771,6 +771,45 @@ if {$routing} {
     elapsed "diode"
   }
 
+  # The router's checker on the spliced wires (eco_route.tcl, check_spliced).
+  # A marker on a changed net becomes a blockage on its layer, a margin of
+  # ECO_CHECK_GROW wider, and the changed nets are routed again in scratch
+  # with every blockage so far, up to ECO_CHECK_ROUNDS times; a marker left
+  # after that stops the change.
+  set checked $routed
+  if {$diode_net ne ""} {
+    set checked [lsort -unique [concat $checked $repaired]]
+  }
+  set blockages {}
+  set reroutes 0
+  set grow [ord::microns_to_dbu $::env(ECO_CHECK_GROW)]
+  while 1 {
+    set found [check_spliced $checked $::env(ECO_CHECK_MARGIN) $reports/eco_check_$reroutes.rpt $scratch/check_session]
+    puts "eco.tcl: wire check $reroutes: [llength $found] markers on changed nets"
+    if {![llength $found]} break
+    if {$reroutes >= $::env(ECO_CHECK_ROUNDS)} {
+      error "eco.tcl: [llength $found] checker markers on changed nets after $reroutes routes with blockages, see $reports/eco_check_$reroutes.rpt"
+    }
+    incr reroutes
+    foreach marker $found {
+      lassign $marker layer x1 y1 x2 y2
+      lappend blockages [list $layer [expr {$x1 - $grow}] [expr {$y1 - $grow}] \
+                                     [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+    }
+    dict set route_options blockages $blockages
+    splice_wires [route_nets $checked $scratch/check_$reroutes $route_options]
+    lassign [route_markers $scratch/check_$reroutes/eco_route_drc.rpt $checked] markers ours
+    if {$ours} {
+      error "eco.tcl: $ours router markers on changed nets, see $scratch/check_$reroutes/eco_route_drc.rpt"
+    }
+  }
+  set check_summary "0 on changed nets after [llength $blockages] blockages and $reroutes routes again"
+  if {$reroutes} {
+    check_antennas -report_file $reports/eco_antennas.txt
+    set antenna_new [lmap name [antenna_nets $reports/eco_antennas.txt] {expr {$name in $antenna_before ? [continue] : $name}}]
+  }
+  elapsed "wire check"
+
   # A dangling 1 mm Metal1 wire on a gate pin of the island, toward the
   # die's centre
   if {$negative eq "antenna"} {
@@ -925,6 +964,7 @@ if {$routing} {
   puts $file "Nets, wires changed  [llength $rerouted]"
   puts $file "Held nets changed    [llength $held_changed]"
   puts $file "Router markers       $markers in the die after the scratch route, none on changed nets"
+  puts $file "Checker markers      $check_summary (check_drc on the spliced wires)"
   puts $file "Antenna violations   [llength [antenna_nets $reports/eco_antennas.txt]] nets, [llength $antenna_before] in the base, new: [expr {[llength $antenna_new] ? [join $antenna_new { }] : "none"}]"
   puts $file "Spare diode          [expr {$diode_net eq "" ? "not used" : "on [$diode_net getName]"}]"
 } else {

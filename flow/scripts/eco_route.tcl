@@ -116,6 +116,20 @@ proc route_scratch {options} {
   puts "eco_route.tcl: [dict size $routed] nets to route, $held held"
   route_elapsed "held nets"
 
+  # Blockages on the spots where the checker of the spliced wires found a
+  # changed net too close to a held one (check_spliced), each on its layer
+  if {[dict exists $options blockages]} {
+    foreach blockage [dict get $options blockages] {
+      lassign $blockage name x1 y1 x2 y2
+      set layer [[ord::get_db_tech] findLayer $name]
+      if {$layer eq "NULL"} {
+        error "eco_route.tcl: unknown layer $name of a blockage"
+      }
+      odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+    }
+    puts "eco_route.tcl: [llength [dict get $options blockages]] blockages from the wire check"
+  }
+
   # Global and detailed routing
   set_routing_layers -signal [dict get $options grt_layers] -clock [dict get $options grt_layers]
   foreach {layer adjustment} [dict get $options adjustments] {
@@ -209,6 +223,85 @@ proc route_nets {names folder options} {
     error "eco_route.tcl: scratch session failed, see $folder/route.log"
   }
   return $folder/wires.def
+}
+
+# ----------------------------------------------------------------------------
+# Proc: the router's checker on the spliced wires of named nets
+# ----------------------------------------------------------------------------
+# The scratch session holds every other net as special wires, and its router
+# does not hold every rule against them: in run r26 the scratch route ended
+# with no marker, and sign-off's check of the late change found a Metal2
+# spacing between a held net's wire (_000046_) and the new wire of a changed
+# net (fifo_count[2]). This runs the router's checker on the patched
+# database, where every wire is a regular one, over the box of the named
+# nets' pins with a margin (um), writes its markers to report and returns
+# those that name one of the nets: {layer xmin ymin xmax ymax} in database
+# units. A report that it cannot read stops it. The checker runs in a
+# session of its own on a copy of the database (folder), since a second
+# check in one session read the wires of the first.
+proc check_spliced {names margin report folder} {
+  set block [ord::get_db_block]
+  set xs {}
+  set ys {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_route.tcl: no net $name to check"
+    }
+    foreach term [$net getITerms] {
+      set box [[$term getInst] getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    foreach term [$net getBTerms] {
+      set box [$term getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+  }
+  if {![llength $xs]} {
+    error "eco_route.tcl: no pins of the nets to check"
+  }
+  set grow [ord::microns_to_dbu $margin]
+  set box [list [expr {[tcl::mathfunc::min {*}$xs] - $grow}] [expr {[tcl::mathfunc::min {*}$ys] - $grow}] \
+                [expr {[tcl::mathfunc::max {*}$xs] + $grow}] [expr {[tcl::mathfunc::max {*}$ys] + $grow}]]
+  file delete $report
+  file mkdir $folder
+  write_db $folder/check.odb
+  set file [open $folder/check.tcl w]
+  puts $file [list read_db $folder/check.odb]
+  puts $file [list drt::check_drc -box $box -output_file $report]
+  close $file
+  if {[catch {exec [info nameofexecutable] -no_init -exit $folder/check.tcl > $folder/check.log 2>@1} message]} {
+    puts [exec tail -20 $folder/check.log]
+    error "eco_route.tcl: check session failed, see $folder/check.log"
+  }
+  file delete $folder/check.odb
+  if {![file exists $report]} {
+    error "eco_route.tcl: the checker wrote no $report"
+  }
+  set found {}
+  set sources {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^violation type} $line]} {
+      set sources {}
+    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> text]} {
+      set sources [regexp -all -inline {\S+} $text]
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      foreach source $sources {
+        if {[regexp {^net:(.*)$} $source -> name] && $name in $names} {
+          lappend found [list $layer [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+                                     [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+          break
+        }
+      }
+    } elseif {[string trim $line] ne ""} {
+      error "eco_route.tcl: unread line in $report: $line"
+    }
+  }
+  close $file
+  return $found
 }
 
 # ----------------------------------------------------------------------------
