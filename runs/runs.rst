@@ -23,7 +23,9 @@ r23_spare_islands.rst; its stages ran in several make runs while the flow
 changed, and detailed routing and the repair passes used 14 threads. Run
 r24, the release run of release 1.1, is recorded in r24_release_1_1.rst;
 its figures equal r23's. Run r25, the repair passes in rounds timed on
-global routes (three passes), is recorded in r25_repair_rounds.rst. From r20 the
+global routes (three passes), is recorded in r25_repair_rounds.rst, and run
+r26, global routing at sign-off's corner factors, in
+r26_grt_corner_factors.rst. From r20 the
 estimates use layer values fitted to the kit's extraction, so the grt rows
 before and after r20 do not compare directly.
 The r16 row gives sign-off's figures on the routed database (setup at slow
@@ -81,6 +83,11 @@ r25   Repair rounds on global routes, pass 1      route      -0.149   -0.474    
 r25   Three passes (pass 3)                       route      -0.068   -0.068     +0.051    0         0      --            --
 r25   (sign-off, base)                            signoff    +0.107   0.0        +0.075    0         0      914,106 um2   --
 r25   (late change, sign-off)                     signoff    +0.106   0.0        +0.075    0         0      914,106 um2   --
+r26   Global route at the corner factors          grt        -0.303   -0.680     +0.030    0         --     --            --
+r26   Routed (before the passes)                  route      -0.365   -4.052     -0.004    0         0      --            --
+r26   Pass 2 (pass 3 skipped)                     route      +0.100   0.0        +0.033    0         0      --            --
+r26   (sign-off, base)                            signoff    +0.248   0.0        +0.059    0         0      920,113 um2   --
+r26   (late change, sign-off, at f270889)         signoff    +0.169   0.0        +0.059    0         0      920,113 um2   --
 ====  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
 
 The r19b and r20c rows give the repair stage's figures on its own

@@ -94,13 +94,19 @@ placed netlist with their deliberately broken inputs. `.ci/run` calls it.
 `make signoff` builds the routed database of the base revision with its
 spare islands and its three repair passes on the routed wires, each
 repairing in up to three rounds with the changed nets timed on their
-global routes (flow/scripts/repair_rounds.tcl), then its GDS and the three
+global routes (flow/scripts/repair_rounds.tcl); global routing and the
+passes estimate wires at each corner's capacitance factor, as sign-off
+times them, and the third pass writes its input through when that input
+already meets setup to within 0.08 ns on the flow's extraction, hold and
+every slew and capacitance limit. Then come its GDS and the three
 corners' views side by side, runs the floorplan check on the final
 database and the scan shift and four-state reset simulations of the final
 netlist. The late change's sources are patched and synthesized while the
 base is built, and its chain starts once the base's final database is
 made: `eco` runs flow/scripts/eco.tcl, the metal-only change on the base's
-final database, then come its scan, reset and stop threshold simulations,
+final database (its changed nets routed in a scratch session and checked
+with the router's checker once spliced, flow/scripts/eco_route.tcl), then
+come its scan, reset and stop threshold simulations,
 GDS, views and hand-off folder, and `signoff run signoff/efg_eco.toml
 --record`. `signoff run signoff/efg.toml --record` runs beside it once the
 base's own checks have ended. The target fails at the end if any step
@@ -110,12 +116,15 @@ the repair passes use 14 threads (ROUTE_THREADS in flow/settings.mk);
 results repeat exactly only at one thread count. In
 release run r24 (commit 9b72bce, four passes) it took 3 h 31 min from an
 empty clone on this project's machine (15 cores, 47 GB, the make pinned to
-14 of them). Run r25 (three passes with repair rounds) took 4 h 2 min in
-two makes, since its second pass stopped once on a placement error fixed
-by commit 9d19f8a: 2 h 52 min up to the end of the last pass and 57 min
-from there to the end of the late change's sign-off
-(runs/r25_repair_rounds.rst, section 5). On a machine that routes 1.66
-times slower that would be about 6 h 40 min.
+14 of them). Run r26 (commit 9406584, the flow as it now stands but for
+the late change's wire check of commit f270889) took 3 h 32 min in one
+make from an empty clone on the same machine and pinning: 2 h 42 min up to
+the end of the last pass and 49 min from there to the end of both sign-off
+runs (runs/r26_grt_corner_factors.rst, section 5). On a machine that
+routes 1.66 times slower that would be about 5 h 51 min. About half an
+hour of the route stage and of the first pass each goes to the detailed
+router working on one core on a few tiles of the lane select
+(section 6 of that record).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make global_route`, `make route`, `make route_repair` (the first repair
@@ -169,8 +178,8 @@ build (runs/r23_spare_islands.rst). The late change uses island 1, beside
 the FIFO count register, with 18 nets rerouted and every other wire held
 (runs/r23_spare_islands.rst, section 7).
 
-**Run r25** built the base and the late change with the flow as it now
-stands (commit 9d19f8a): three repair passes on the routed wires, each
+**Run r25** built the base and the late change with the flow of commit
+9d19f8a: three repair passes on the routed wires, each
 repairing in rounds with the nets that it changes timed on their global
 routes. Both revisions ended in SIGNOFF PASS (base 28 checks, late change
 29), with setup +0.107 ns at slow and hold +0.075 ns at fast, every figure
@@ -180,15 +189,41 @@ runs/r25_signoff.csv, layout in runs/r25_layout.png). It ran in two makes
 and `signoff run --release` was not run on it, so it is not a release; the
 table above stays release 1.1's.
 
+**Run r26** built the base with global routing at sign-off's corner
+factors (commit 9406584), in one `make signoff` from an empty clone. The
+routed setup at slow read -0.365 ns on the flow's extraction where r25's
+read -0.688 ns, the second pass left the flow's setup positive
+(+0.100 ns), and the third found nothing to mend. The base ended in
+SIGNOFF PASS (28 checks) with setup +0.248 ns at slow and hold +0.059 ns
+at fast: setup has more margin than both releases, hold less than release
+1.1 and more than 1.0, and cell area, wire length and power are above
+both releases' (runs/r26_grt_corner_factors.rst, section 4; recorded
+figures in runs/r26_signoff.csv, layout in runs/r26_layout.png). The late
+change failed sign-off in that make on one Metal2 spacing that its scratch
+route had not seen; commit f270889 adds the check that finds and reroutes
+it, and the late change's chain ran again at that commit in a second make:
+SIGNOFF PASS (29 checks) with setup +0.169 ns at slow, its worst path from
+the FIFO count register whose nets the change loads, and hold +0.059 ns
+at fast. `signoff run --release` was not run on r26, so it is not a
+release either.
+
 Open:
 
 * `make signoff` does not reach about five hours on the slower machine
-  (issue of the release run's time), and run r25 was not one
-  uninterrupted run. The repair rounds cut the passes from four to three,
-  with the first pass leaving about what two left before, but not the
-  time: detailed routing is still most of each pass, and the first pass
-  took 1,695 s longer than r24's on the same input, its router held up on
-  a few stubborn tiles (runs/r25_repair_rounds.rst, sections 5 and 6).
+  (issue of the release run's time): run r26 took 3 h 32 min here, about
+  5 h 51 min scaled, and signed off only the base in that make (the late
+  change in a second make, after commit f270889). Global
+  routing at the corner factors cut the first pass from 3,962 to 1,954 s
+  and the third pass to a skip, but the route stage grew by 1,789 s. In
+  each detailed_route call the router spends about half an hour on one
+  core on a few tiles at the south end of the lane select's mux fabric
+  (x 1100 to 1400 um, y 200 to 450 um), which global routing does not see
+  as overflow (runs/r26_grt_corner_factors.rst, sections 6 and 7).
+  Spreading that fabric has not been tried.
+* The late change's wire check (commit f270889) was seen to catch the
+  one marker of run r26 on its real wires; its path that stops the change
+  after three routes has not run, and the deliberate bad changes of
+  eco.tcl (ECO_NEGATIVE) were not run on r26.
 * The repair rounds count changed cells, not pin swaps: a round that only
   swaps pins ends them, and swapped nets keep their old extracted wires in
   the rounds' timing (STA-1651 warnings). The first pass would also lock a
@@ -203,9 +238,10 @@ Open:
 * The spare flops are not dont_touch (a dont_touch flop stops the tree
   builder, the scan enable's port buffer and hold buffers on its scan
   links); the spare check of every stage holds them instead.
-* The flow's own timing reads setup about 0.17 ns worse than sign-off's
-  (-0.009 against +0.162 ns at slow on run r23); the flow's repair sees the
-  slow and fast corners only.
+* The flow's own timing reads setup about 0.15 to 0.18 ns worse than
+  sign-off's (-0.009 against +0.162 ns at slow on run r23, +0.100 against
+  +0.248 ns on run r26); the flow's repair sees the slow and fast corners
+  only. The third pass's skip rule leans on that gap (REPAIR3_SKIP_WNS).
 
 ## Layout of the repository
 
