@@ -337,7 +337,20 @@ first pass on this machine) comes from one area of the lane select. A
 next run would spread that fabric (for example, more padding for its
 cells in placement, or a lower placement density there) and judge it on
 the same per-iteration markers and the iterations' CPU over elapsed time.
-That was not run.
+That was not run through routing.
+
+One placement-stage probe was run by hand after run r26 (global_place.tcl
+and place.tcl through ``make run-script`` on r26's power-grid database, in
+a scratch folder, with PLACE_DENSITY 0.55 in place of 0.60; not
+committed). Against r26's placed database, the five 50 um squares around
+the router's stubborn spot (x 1150 to 1300 um, y 350 to 450 um) held
+321, 268, 281, 255 and 267 signal pins where they held 383, 384, 349, 329
+and 374; the densest square of the die held 410 against 425, and cells
+spread over 903 squares against 857. The placed setup at slow read
+-0.039 ns (TNS -0.100 ns) against -0.087 ns, with 56,546 cells against
+56,613. Whether the router's tail shrinks with it, and what the lower
+density does to the floorplan check, the clock tree and the repair
+passes, was not run.
 
 8. Not run or not met
 =====================

@@ -219,7 +219,9 @@ Open:
   core on a few tiles at the south end of the lane select's mux fabric
   (x 1100 to 1400 um, y 200 to 450 um), which global routing does not see
   as overflow (runs/r26_grt_corner_factors.rst, sections 6 and 7).
-  Spreading that fabric has not been tried.
+  Spreading that fabric has not been tried through routing; a placement
+  probe at PLACE_DENSITY 0.55 cut the signal pins of the squares around
+  that spot by 16 to 30% (record, section 7).
 * The late change's wire check (commit f270889) was seen to catch the
   one marker of run r26 on its real wires; its path that stops the change
   after three routes has not run, and the deliberate bad changes of
