@@ -69,15 +69,16 @@ SIGNAL_LAYERS  := Metal2-Metal5
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# The placer's floor for this core's free area (it raises any lower target
-# to 0.55). Up to run r26 it was 0.60: the detailed router then spent about
-# half an hour of each call on one core in the lane select's mux fabric at
-# its south end, whose 50 um squares held up to 430 signal pins against
-# 214 on average and whose global routes filled the layers there to the
-# edge of their capacity (run r26 record, section 6). At 0.55 the squares
-# round the router's stubborn spot held 16 to 30% fewer pins, and placed
-# setup read -0.039 ns against -0.087 ns (placement probe after run r26).
-PLACE_DENSITY  := 0.55
+# Run r27 placed at 0.55, the placer's floor for this core's free area (it
+# raises any lower target to 0.55), to spread the lane select's mux fabric,
+# where the detailed router spent about half an hour of each call on one
+# core at 0.60 (run r26 record, section 6). Its route stage took 2,155 s
+# against 5,300 s and the whole make 2 h 31 min against 3 h 32 min, but the
+# spread tree missed the plan's register skew (0.586 ns at slow against at
+# most 0.5 ns) and the routed utilization came to 54.1%, over the floorplan
+# check's band of two points (run r27 record). 0.60 stands until the clock
+# tree holds its skew on the spread placement.
+PLACE_DENSITY  := 0.60
 # Output of the issue stop, whose logic stands by the FIFO count register
 STOP_NET       := u_issue.issue_stop
 # Height of the serpentine stripes along which the scan chains run (um)

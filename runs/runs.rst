@@ -25,7 +25,8 @@ r24, the release run of release 1.1, is recorded in r24_release_1_1.rst;
 its figures equal r23's. Run r25, the repair passes in rounds timed on
 global routes (three passes), is recorded in r25_repair_rounds.rst, and run
 r26, global routing at sign-off's corner factors, in
-r26_grt_corner_factors.rst. From r20 the
+r26_grt_corner_factors.rst, and run r27, placement at density 0.55, in
+r27_place_density.rst. From r20 the
 estimates use layer values fitted to the kit's extraction, so the grt rows
 before and after r20 do not compare directly.
 The r16 row gives sign-off's figures on the routed database (setup at slow
@@ -88,6 +89,12 @@ r26   Routed (before the passes)                  route      -0.365   -4.052    
 r26   Pass 2 (pass 3 skipped)                     route      +0.100   0.0        +0.033    0         0      --            --
 r26   (sign-off, base)                            signoff    +0.248   0.0        +0.059    0         0      920,113 um2   --
 r26   (late change, sign-off, at f270889)         signoff    +0.169   0.0        +0.059    0         0      920,113 um2   --
+r27   Placement density 0.55 (placed)             place      -0.039   -0.100     -0.562    --        --     819,635 um2   56,546
+r27   (global route)                              grt        -0.396   -4.800     -0.009    0         --     --            --
+r27   Routed (before the passes)                  route      -0.685   -8.832     +0.027    0         0      --            --
+r27   Pass 2 (pass 3 skipped)                     route      +0.098   0.0        +0.051    0         0      --            --
+r27   (sign-off, base; register skew 0.586 ns)    signoff    +0.199   0.0        +0.077    0         0      930,412 um2   --
+r27   (late change, sign-off)                     signoff    +0.199   0.0        +0.077    0         0      930,412 um2   --
 ====  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
 
 The r19b and r20c rows give the repair stage's figures on its own
