@@ -193,6 +193,10 @@ Held wires         A net outside the changed ones whose         ``held``: the sp
 Antennas           A net with a violation that the base's       ``antenna``: a dangling 1 mm
                    check_antennas did not report                Metal1 wire on a gate pin
 Router markers     A marker on a changed net
+Checker markers    A check_drc marker on a changed net that is
+                   left after ECO_CHECK_ROUNDS routes with
+                   blockages (``ECO_CHECK_ROUNDS=0`` stops at
+                   the first marker)
 Clock, scan,       A change to the tree's cells or sinks, to
 outline            the scan chains, or to die, core or pins
 =================  ===========================================  ==============================
@@ -200,6 +204,17 @@ outline            the scan chains, or to die, core or pins
 A deliberate change is run into a folder of its own, for example
 ``make eco BUILD_ECO=build/efg_eco_held ECO_NEGATIVE=held``, since the
 script writes its reports before it fails.
+
+The checker's stop was run once, on the base of run r26, which holds a
+real Metal2 spacing (M2.b) between the held net ``_000046_`` and the new
+wire of ``fifo_count[2]`` that the scratch route does not see: eco.tcl
+through ``make run-script`` with ``ECO_CHECK_ROUNDS=0`` found that one
+marker in its first check (``eco_check_0.rpt``: Metal Spacing, 1607.90
+to 1608.10 um by 451.645 to 451.77 um, on Metal2) and stopped with
+status 2 ("1 checker markers on changed nets after 0 routes with
+blockages"). With the setting's value of 3, the same base needed one
+route with the marker's blockage and then checked clean (run r26 record,
+section 4).
 
 4.4 Reports
 -----------
