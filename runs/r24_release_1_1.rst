@@ -38,8 +38,8 @@ The stage times are taken from the build's time files
 (``build/efg/logs/*.time``, elapsed seconds of each stage) and, for the
 steps that ran side by side, from the times of their output files. They are given in the
 following table with those of run r23 on this machine and those of the
-empty-clone run of release 1.0 on the slower machine that the issue of the
-release run's time gives.
+empty-clone run of release 1.0 on the slower machine (a measurement
+from outside this repository's runs).
 
 ==============================================  ==============  ==============  ===========================
 Stage                                           Run r24         Run r23         Release 1.0, slower machine
@@ -123,7 +123,7 @@ recorded base run); they equal r23's.
 4. Time against the five-hour target
 ====================================
 
-The issue of the release run's time asks for about five hours on the
+The target for ``make signoff`` is about five hours on the
 slower machine, on which detailed routing at 8 threads took 10,923 s
 against 6,577 s on this machine (a factor of 1.66). Run r24 took 3 h 31 min
 here, which scales to about 5 h 50 min there, so the target is not met. Up to
@@ -159,7 +159,7 @@ detailed_route then spends up to 640 s on a few tiles in its stubborn
 iterations (the second pass went from 29 markers to 2 in one iteration of
 613 s). The timing repair itself, the extraction and the reports take
 the remaining 159 to 184 s of a pass. Fewer or smaller passes, which
-the issue's second point asks for, would save most of the time; the
+timing the changed nets as they will be routed aims at, would save most of the time; the
 threads do not, since the stubborn iterations work on a few tiles.
 Nothing in the flow was changed for it in this run.
 

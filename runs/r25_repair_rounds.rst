@@ -115,8 +115,8 @@ stages; the trial pass itself ended a minute after run r25 started.
 
 The figures after the first pass, each on its own extraction at sign-off's
 corner factors (flow's figures), are given in the following table with
-those of run r24's passes and of run r20d, the first pass that the issue
-of the release run's time names for comparison.
+those of run r24's passes and of run r20d, the first pass that the time
+target names for comparison.
 
 =====================  ============  ============  ============  ============
 Figure                 Trial, pass   r24, pass 1   r24, pass 2   r20d,
@@ -255,7 +255,7 @@ elapsed seconds) and, for the steps after the final database, the times
 of their output files. They are given in the following table with run
 r24's (release run of 1.1 on this machine, the same pinning and threads)
 and those of the empty-clone run of release 1.0 on the slower machine
-that the issue of the release run's time gives.
+(a measurement from outside this repository's runs).
 
 ==============================================  ==============  ==============  ===========================
 Stage                                           Run r25         Run r24         Release 1.0, slower machine
@@ -278,7 +278,7 @@ GDS, views, own checks (side by side)           about 4 min     about 4 min     
 Late change before its sign-off                 about 10 min    about 10.5 min  --
 Base sign-off run (6 jobs)                      46 min          45 min 41 s     --
 Late change sign-off run (6 jobs)               46 min          46 min 19 s     --
-Whole ``make signoff``                          4 h 2 min       3 h 31 min      about 8 h (issue)
+Whole ``make signoff``                          4 h 2 min       3 h 31 min      about 8 h        
                                                 (two makes)
 ==============================================  ==============  ==============  ===========================
 
@@ -302,7 +302,7 @@ base's final database was made (04:18:26) and its sign-off run ended at
 05:15:02, 57 minutes after the last pass, against 61 minutes in r24. Scaled
 as in run r24's record (a factor of 1.66 from detailed routing), that is
 about 6 h 40 min on the slower machine. The target of about five hours is
-not met, and run r25 is not the single uninterrupted run that the issue
+not met, and run r25 is not the single uninterrupted run that the target
 asks for.
 
 The repair rounds did what they were for in figures: the first pass left

@@ -53,7 +53,7 @@ Run r25 (runs/r25_repair_rounds.rst) left three facts about the time of
 * Commit 8b60698: flow/tests/script_checks.py (``make script-checks``, in
   ``make test``) runs spef_merge.py and stage_figures on a good input and
   on eleven bad ones (seven SPEFs, four reports). Each bad input stops the
-  helper. With the unit check of spef_merge.py and the plain-number check
+  script. With the unit check of spef_merge.py and the plain-number check
   of stage_figures taken out (a copy of the flow folder, not committed),
   three cases printed MISSED and the checks exited with status 1.
 * Commit f270889, after run r26's first make (section 4): the late change
@@ -215,8 +215,8 @@ The stage times are the build's time files (``build/efg/logs/*.time``,
 elapsed seconds) and, for the steps after the final database, the times
 of their output files. They are given in the following table with those
 of runs r25 and r24 on this machine (same pinning and threads) and of the
-empty-clone run of release 1.0 on the slower machine that the issue of
-the release run's time gives.
+empty-clone run of release 1.0 on the slower machine (a measurement
+from outside this repository's runs).
 
 ==============================================  ===============  ==============  ==============  ===========================
 Stage                                           Run r26          Run r25         Run r24         Release 1.0, slower machine
@@ -240,7 +240,7 @@ Base sign-off run (6 jobs)                      40 min           46 min         
 Late change sign-off run (6 jobs)               41 min (failed)  46 min          46 min 19 s     --
 Late change again, eco.tcl to its sign-off      50 min (second   --              --              --
                                                 make, f270889)
-Whole ``make signoff``                          3 h 32 min       4 h 2 min       3 h 31 min      about 8 h (issue)
+Whole ``make signoff``                          3 h 32 min       4 h 2 min       3 h 31 min      about 8 h       
                                                 (first make)     (two makes)
 ==============================================  ===============  ==============  ==============  ===========================
 

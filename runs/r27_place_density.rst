@@ -323,11 +323,11 @@ On the fifteenth core, by hand, none committed but where stated:
   ``instance``: "1 instances differ from the base, first: spare_1_buf0
   was sg13g2_buf_4 1617120 434700 R0 FIRM, is sg13g2_buf_4 1617600
   434700 R0 PLACED".
-* The stricter antenna deck of the flow notes for this kit (the kit's
-  antenna deck with every diode counted only where it joins the net at
-  the layer checked, a copy in /tmp, not committed) on the final GDS of
-  runs r26 and r27, 58 and 21 minutes on one core. Limit 200; the
-  flow notes let a ratio up to 220 stand.
+* The stricter copy of the kit's antenna deck that ``signoff help
+  closing`` gives for IHP (a diode counts only where it joins the net at
+  the layer checked; the copy was made in /tmp and is not committed) on the final GDS of
+  runs r26 and r27, 58 and 21 minutes on one core. Limit 200; those
+  notes let a ratio up to 220 stand.
 
   ====  =================================================  =======  ================
   Run   Gate (net)                                         Ratio    First layer over

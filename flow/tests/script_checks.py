@@ -1,12 +1,12 @@
 # ============================================================================
-# script_checks.py : bad-input and good-input checks of two flow helpers
+# script_checks.py : bad-input and good-input checks of two flow scripts
 # ============================================================================
 """Checks of spef_merge.py and of route_repair_again.tcl's stage_figures.
 
 Usage: python3 flow/tests/script_checks.py
 
-Each helper runs on small inputs written here: a good input must give the
-expected result, and each bad input must stop the helper with an error.
+Each script runs on small inputs written here: a good input must give the
+expected result, and each bad input must stop the script with an error.
 Prints one CAUGHT, MISSED or OK line per case and exits 1 if any case is
 MISSED or a good input fails. stage_figures is taken from the script's own
 text and run in tclsh, so the check runs the code that the flow runs.

@@ -124,7 +124,11 @@ runs (runs/r26_grt_corner_factors.rst, section 5). On a machine that
 routes 1.66 times slower that would be about 5 h 51 min. About half an
 hour of the route stage and of the first pass each goes to the detailed
 router working on one core on a few tiles of the lane select
-(section 6 of that record).
+(section 6 of that record). Run r27 placed at density 0.55 to spread
+those tiles: its make took 2 h 36 min on the same machine and pinning
+(about 4 h 19 min scaled), with both revisions signed off, but its base
+missed the plan's register skew, so the flow keeps 0.60 and builds
+r26's database (runs/r27_place_density.rst).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make global_route`, `make route`, `make route_repair` (the first repair
@@ -207,25 +211,52 @@ the FIFO count register whose nets the change loads, and hold +0.059 ns
 at fast. `signoff run --release` was not run on r26, so it is not a
 release either.
 
+**Run r27** placed at PLACE_DENSITY 0.55, the placer's floor for this
+core, in place of 0.60 (commit 7d7b52e), in one `make signoff` from an
+empty clone: 2 h 36 min, about 4 h 19 min scaled to the slower machine,
+within the five-hour target. Its route stage took 2,155 s against
+r26's 5,300 s: the first detailed_route call ended in 1,473 s with no
+one-core tail, and the first pass took 1,249 s against 1,954 s. Both
+revisions ended in SIGNOFF PASS in that make (base 28 checks, late
+change 29), with setup +0.199 ns at slow and hold +0.077 ns at fast in
+both. But the spread clock tree read a register skew of 0.586 ns at slow,
+against the plan's target of at most 0.5 ns, which sign-off reports and
+does not judge, and the routed utilization of 54.1% failed the
+floorplan check's band of two points over 52%, so the make ended with
+status 2 on that check. PLACE_DENSITY went back to 0.60 (commit 28f2fbd),
+so the flow builds r26's database again
+(runs/r27_place_density.rst; recorded figures in runs/r27_signoff.csv,
+layout in runs/r27_layout.png). r27 is not a release.
+
 Open:
 
 * `make signoff` does not reach about five hours on the slower machine
-  (issue of the release run's time): run r26 took 3 h 32 min here, about
-  5 h 51 min scaled, and signed off only the base in that make (the late
-  change in a second make, after commit f270889). Global
-  routing at the corner factors cut the first pass from 3,962 to 1,954 s
-  and the third pass to a skip, but the route stage grew by 1,789 s. In
-  each detailed_route call the router spends about half an hour on one
-  core on a few tiles at the south end of the lane select's mux fabric
-  (x 1100 to 1400 um, y 200 to 450 um), which global routing does not see
-  as overflow (runs/r26_grt_corner_factors.rst, sections 6 and 7).
-  Spreading that fabric has not been tried through routing; a placement
-  probe at PLACE_DENSITY 0.55 cut the signal pins of the squares around
-  that spot by 16 to 30% (record, section 7).
-* The late change's wire check (commit f270889) was seen to catch the
-  one marker of run r26 on its real wires; its path that stops the change
-  after three routes has not run, and the deliberate bad changes of
-  eco.tcl (ECO_NEGATIVE) were not run on r26.
+  with the flow as it stands: run r26
+  took 3 h 32 min here, about 5 h 51 min scaled, and signed off only the
+  base in that make (the late change in a second make, after commit
+  f270889). In each of its detailed_route calls the router spent about
+  half an hour on one core on a few tiles at the south end of the lane
+  select's mux fabric (runs/r26_grt_corner_factors.rst, section 6).
+  Run r27 spread that fabric (PLACE_DENSITY 0.55) and took 2 h 36 min
+  with both revisions signed off, but missed the plan's register skew
+  (0.586 ns against 0.5 ns at slow) and the floorplan check's
+  utilization band (54.1%), so the setting was taken back. The next step,
+  not run: a clock tree that holds its skew on the spread placement
+  (gated branches balanced on their earliest sinks as well as their mean,
+  a leaf level for the shallow back-queue branches), judged on the routed
+  extraction, and less tree and repair area (runs/r27_place_density.rst,
+  sections 8 and 9).
+* The stricter copy of the kit's antenna deck that `signoff help closing`
+  gives for IHP (a diode counts only where it joins the net at the layer
+  checked) found three gates over the limit of 200 on each of runs r26
+  and r27, two or three of them SRAM inputs; one net of each run, at
+  A_ADDR[6] of u_line_buffer.bank_r3_c1, reads 247.4 (r26) or 232.6
+  (r27), over the 220 that those notes let stand. In r27 that net's
+  diode from macro_antennas.tcl stands 25 um from the pin, where
+  legalization put it, and the router joined it on Metal5, above the
+  net's long Metal4 wire. Sign-off's antenna check and the kit's deck
+  pass it. No diode placement or routing that joins the diode lower has
+  been tried (runs/r27_place_density.rst, section 10).
 * The repair rounds count changed cells, not pin swaps: a round that only
   swaps pins ends them, and swapped nets keep their old extracted wires in
   the rounds' timing (STA-1651 warnings). The first pass would also lock a
