@@ -263,7 +263,10 @@ flops are six entries of the displacement unit's back queue
 and u_issue.group_block[134], at 2.006 to 2.055 ns; the next flop is at
 2.138 ns. back_entry[181] and [308] are reached from their clock gates
 (g_back[2] and g_back[1]) through three buffer levels, the last of which
-drives the flops directly. The latest are the read registers
+drives the flops directly; in r26, back_entry[181] has a leaf buffer
+below those three (clkbuf_leaf_37 of the g_back[2] tree), and its
+capture-clock latency on the same report (slow extraction, early
+latency) is 1.922 ns against r27's 1.768 ns. The latest are the read registers
 read_data[172] to read_data[191], behind the read clock gate g_read[2],
 at 2.608 to 2.631 ns. The gated branches are balanced on their mean
 latency (GATE_BALANCE_TOLERANCE, 0.08 ns), which can leave a branch's
@@ -299,7 +302,11 @@ time and meet both targets, not run:
 * A clock tree that holds its skew on the spread placement: balance each
   gated branch on its earliest sinks as well as its mean, and give the
   shallow branches (g_back[N]) a leaf level; judge it on the routed
-  extraction, since on placement estimates r27's tree read 0.465 ns.
+  extraction, since on placement estimates r27's tree read 0.465 ns. The
+  tree builder's own -balance_levels option is obsolete in this OpenROAD
+  (CTS-0132, in a tree probe on r27's placed database with CTS_OPTIONS
+  set to it, which built r27's tree again: 1,964 cells, 0.465 ns), so
+  this needs the flow's own balancing in cts.tcl.
 * Less area from the spread: the clock tree's 128 extra cells and the
   hold and repair cells behind the longer wires; a smaller tree at
   placement would give back most of the 0.1 point over the band.
