@@ -7,11 +7,11 @@
 # The tree stage delays each early clock gate by buffers ahead of its clock
 # pin (cts.tcl), judged on placement estimates. Those read a balance buffer
 # at the far end of a long tree wire short: in run r27 the read registers
-# behind g_read[2] were 0.01 ns after the free flops' mean after the tree
-# and 0.21 ns after it once routed, while the back queue's gates went from
-# 0.02 ns before the mean to 0.19 ns before it. Register skew at slow read
-# 0.626 ns on the kit extraction of the routed wires (0.586 ns in sign-off)
-# against the plan's 0.5 ns.
+# behind g_read[2] were 0.05 ns before the free flops' mean after the tree
+# and 0.21 ns after it once routed, and the back queue's gates stayed 0.18
+# to 0.20 ns before it at both (run r28 record, section 1). Register skew
+# at slow read 0.626 ns on sign-off's extraction of the routed wires
+# (0.586 ns in sign-off's own figure) against the plan's 0.5 ns.
 #
 # Here each gate whose flops' mean latency lies more than
 # ROUTED_BALANCE_TOLERANCE from the free flops' mean on the routed
