@@ -69,16 +69,16 @@ SIGNAL_LAYERS  := Metal2-Metal5
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# 0.55 is the placer's floor for this core's free area (it raises any lower
-# target to 0.55). It spreads the lane select's mux fabric, where the
-# detailed router spent about half an hour of each call on one core at 0.60
-# (run r26 record, section 6): run r27's route stage took 2,155 s against
-# 5,300 s and the whole make 2 h 36 min against 3 h 32 min. The spread
-# tree missed the plan's register skew there (0.586 ns at slow) and the
-# routed utilization came to 54.1% (run r27 record); the tree now goes
-# without dummy loads (CTS_OPTIONS) and the first repair pass balances the
-# clock gates on the routed wires (clock_balance.tcl).
-PLACE_DENSITY  := 0.55
+# Run r27 placed at 0.55, the placer's floor for this core's free area (it
+# raises any lower target to 0.55), to spread the lane select's mux fabric,
+# where the detailed router spent about half an hour of each call on one
+# core at 0.60 (run r26 record, section 6). Its route stage took 2,155 s
+# against 5,300 s and the whole make 2 h 31 min against 3 h 32 min, but the
+# spread tree missed the plan's register skew (0.586 ns at slow against at
+# most 0.5 ns) and the routed utilization came to 54.1%, over the floorplan
+# check's band of two points (run r27 record). 0.60 stands until the clock
+# tree holds its skew on the spread placement.
+PLACE_DENSITY  := 0.60
 # Output of the issue stop, whose logic stands by the FIFO count register
 STOP_NET       := u_issue.issue_stop
 # Height of the serpentine stripes along which the scan chains run (um)
@@ -112,12 +112,8 @@ CTS_ROOT_BUFFER     := sg13g2_buf_16
 CTS_LEAF_SINKS      := 7
 CTS_LEAF_DIAMETER   := 60
 CTS_BUFFER_DISTANCE := 250
-# Further options of the tree builder. Its dummy loads (clkload*, 515 cells
-# and 5,416 um2 in run r27) weighed the leaves alike; without them the tree
-# of r27's placement read 0.456 ns of skew on placement estimates against
-# 0.465 ns, with 6,865 um2 less cell area after the tree stage (trial of
-# cts.tcl on that placement, not committed).
-CTS_OPTIONS         := -dont_use_dummy_load
+# Further options of the tree builder
+CTS_OPTIONS         :=
 # The SRAM clock pins lead the mean flop latency by this much (ns).
 SRAM_CLOCK_LEAD_MIN := 0.5
 SRAM_CLOCK_LEAD_MAX := 1.0
@@ -129,15 +125,6 @@ HOLD_MARGIN         := 0.05
 # the free flops' mean.
 GATE_BALANCE_BUFFER    := sg13g2_buf_2
 GATE_BALANCE_TOLERANCE := 0.08
-# The first repair pass balances the gates again on the routed extraction
-# (clock_balance.tcl): an early gate's balance buffer steps towards the slow
-# end of the ladder, which ends at GATE_BALANCE_BUFFER, and the tree buffer
-# that drives a late gate's long tree wire steps up to CLOCK_BALANCE_DRIVER.
-CLOCK_BALANCE_LADDER     := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 \
-                            sg13g2_buf_1 sg13g2_buf_2
-CLOCK_BALANCE_DRIVER     := sg13g2_buf_16
-ROUTED_BALANCE_TOLERANCE := 0.05
-ROUTED_BALANCE_PASSES    := 8
 
 # ----------------------------------------------------------------------------
 # Routing

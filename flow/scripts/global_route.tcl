@@ -83,17 +83,7 @@ for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
 # column, leave slew misses there (run r17: 0.54 ns over at A_WEN).
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
-
-# The stage's routes come from one full global route of the repaired
-# design. In run r28 the incremental routes of the last two calls ended
-# congested (GRT-0115) where repair had put its cells, the antenna jumpers
-# below then left the database without global routes (EST-0005 at this
-# stage's reports, GRT-0045 in route.tcl), and the make stopped there; a
-# full route of that database had no overflow (0 on every layer), and
-# jumpers and estimates on it ran (trial on r28's database, not committed).
-detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
-global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose \
-  -congestion_report_file $reports/global_route_congestion.rpt
+reroute_moved
 
 # ----------------------------------------------------------------------------
 # Antennas on the global routes

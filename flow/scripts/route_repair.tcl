@@ -8,7 +8,6 @@ load_checkpoint 5_2_route.odb
 source $::env(FLOW_DIR)/scripts/clock_report.tcl
 source $::env(FLOW_DIR)/scripts/antennas.tcl
 source $::env(FLOW_DIR)/scripts/repair_rounds.tcl
-source $::env(FLOW_DIR)/scripts/clock_balance.tcl
 
 set build   $::env(BUILD)
 set reports $build/reports
@@ -161,18 +160,6 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "Routed repair: $port_buffers ports buffered by insert_buffer"
-
-# Clock gates against the free flops on the routed wires, ahead of timing
-# repair so that it sees the tree as it will stay (clock_balance.tcl).
-# Swapped cells may grow over a neighbour: they are legalized here, since
-# the rounds lock every cell that they did not change themselves.
-set skew_before [register_skew]
-set balance_snapshot [placement_snapshot]
-set balance_rows [routed_gate_balance]
-legalize_changed $balance_snapshot
-write_balance_report $reports/route_repair_clock_balance.txt \
-  "balance buffers of the clock gates on the routed extraction (route_repair.tcl)" \
-  $balance_rows $skew_before [register_skew]
 
 # Repair rounds, the last of which leaves the changed nets routed
 # globally (repair_rounds.tcl)
