@@ -95,6 +95,13 @@ r27   Routed (before the passes)                  route      -0.685   -8.832    
 r27   Pass 2 (pass 3 skipped)                     route      +0.098   0.0        +0.051    0         0      --            --
 r27   (sign-off, base; register skew 0.586 ns)    signoff    +0.199   0.0        +0.077    0         0      930,412 um2   --
 r27   (late change, sign-off)                     signoff    +0.199   0.0        +0.077    0         0      930,412 um2   --
+r28   Tree without dummy loads (tree stage)       cts        +0.021   0.0        +0.043    --        --     --            --
+r28   (global route stopped: EST-0005)            grt        --       --         --        --        --     --            --
+r29   Full last global route (global route)       grt        -0.533   -5.615     -0.105    0         --     --            --
+r29   Routed (before the passes)                  route      -0.330   -4.759     +0.006    0         0      --            --
+r29   Gates balanced on routed wires, pass 3      route      -0.235   -0.509     +0.050    0         0      --            --
+r29   (sign-off, base: fail; skew 0.360 ns)       signoff    -0.193   -0.352     +0.080    0         0      927,378 um2   --
+r29   (late change: eco.tcl stopped, 2 markers)   eco        --       --         --        --        2      --            --
 ====  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
 
 The r19b and r20c rows give the repair stage's figures on its own

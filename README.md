@@ -128,7 +128,10 @@ router working on one core on a few tiles of the lane select
 those tiles: its make took 2 h 36 min on the same machine and pinning
 (about 4 h 19 min scaled), with both revisions signed off, but its base
 missed the plan's register skew, so the flow keeps 0.60 and builds
-r26's database (runs/r27_place_density.rst).
+r26's database (runs/r27_place_density.rst). Runs r28 and r29 kept 0.55
+with the clock gates balanced on the routed wires; r29's make took
+3 h 10 min here, on a day when this machine ran slower, and signed off
+neither revision, so the flow stays at 0.60 (runs/r28_clock_balance.rst).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make global_route`, `make route`, `make route_repair` (the first repair
@@ -228,6 +231,26 @@ so the flow builds r26's database again
 (runs/r27_place_density.rst; recorded figures in runs/r27_signoff.csv,
 layout in runs/r27_layout.png). r27 is not a release.
 
+**Runs r28 and r29** kept PLACE_DENSITY 0.55 and gave the clock tree what
+r27 lacked (commit 34d8591): no dummy loads from the tree builder, and a
+balancing of the clock gates on the routed extraction in the first repair
+pass (flow/scripts/clock_balance.tcl in that commit), which steps early
+gates' balance buffers to slower cells and the tree buffer ahead of a
+late gate's long wire up to sg13g2_buf_16. Run r28 stopped at global
+route: the incremental routes after repair ended congested, and after
+the antenna jumpers the stage had no global routes for its estimates. Commit 113a5a4 ends
+that stage with one full global route, and run r29, one `make signoff`
+from an empty clone of it, built every stage. Sign-off read a register
+skew of 0.360 ns at slow (r27: 0.586 ns) and the final database passed
+the floorplan check (54.0%). But the base failed sign-off, setup at
+slow -0.193 ns on mf_ready to fifo_count[2] (four rebuffer cells that the
+repair passes put on that path, and port budgets that count from a mean
+clock arrival the balancing had raised by 0.078 ns) and one capacitance
+limit, and the late change stopped on two router markers of its scratch
+route against a held net. Commit bd62f06 sets the flow back to that of
+commit 6df192f, which builds r26's database (runs/r28_clock_balance.rst;
+layout in runs/r29_layout.png). Neither run is a release.
+
 Open:
 
 * `make signoff` does not reach about five hours on the slower machine
@@ -240,12 +263,15 @@ Open:
   Run r27 spread that fabric (PLACE_DENSITY 0.55) and took 2 h 36 min
   with both revisions signed off, but missed the plan's register skew
   (0.586 ns against 0.5 ns at slow) and the floorplan check's
-  utilization band (54.1%), so the setting was taken back. The next step,
-  not run: a clock tree that holds its skew on the spread placement
-  (gated branches balanced on their earliest sinks as well as their mean,
-  a leaf level for the shallow back-queue branches), judged on the routed
-  extraction, and less tree and repair area (runs/r27_place_density.rst,
-  sections 8 and 9).
+  utilization band (54.1%). Run r29 held both at 0.55 (0.360 ns,
+  54.0%) and failed sign-off instead: base setup
+  -0.193 ns at slow on mf_ready to fifo_count[2] and one capacitance
+  limit, and the late change's scratch route. The next steps, not run:
+  balancing that does not raise the mean clock arrival that the port
+  budgets count from, repair rounds that remove the rebuffer chains they
+  leave on a failing path or stop when a round makes it worse, and a
+  scratch route for the late change that frees the nets beside the stop
+  net's root gate (runs/r28_clock_balance.rst, section 8).
 * The stricter copy of the kit's antenna deck that `signoff help closing`
   gives for IHP (a diode counts only where it joins the net at the layer
   checked) found three gates over the limit of 200 on each of runs r26
