@@ -29,7 +29,13 @@ ECO_CHECK_MARGIN   := 20
 ECO_CHECK_GROW     := 0.3
 ECO_CHECK_ROUNDS   := 3
 
-export ECO_COUNT ECO_DRT_ITERATIONS ECO_CHECK_MARGIN ECO_CHECK_GROW ECO_CHECK_ROUNDS
+# Where the scratch route leaves a marker on a changed net, the held signal
+# nets that the marker names are freed and routed again with the changed
+# nets, at most this many times (eco.tcl). In run r29 the first scratch
+# route left two Metal2 shorts between the stop net and a held net.
+ECO_FREE_ROUNDS    := 2
+
+export ECO_COUNT ECO_DRT_ITERATIONS ECO_CHECK_MARGIN ECO_CHECK_GROW ECO_CHECK_ROUNDS ECO_FREE_ROUNDS
 
 # final.tcl reads the checkpoint that FINAL_SOURCE names, so the change is
 # written under that name and final.tcl serves both revisions.

@@ -79,6 +79,19 @@ SIGNAL_LAYERS  := Metal2-Metal5
 # check's band of two points (run r27 record). 0.60 stands until the clock
 # tree holds its skew on the spread placement.
 PLACE_DENSITY  := 0.60
+# Partial placement blockage for global placement only (global_place.tcl):
+# x1 y1 x2 y2 (um) and the highest density there (percent). It spreads the
+# south of the spine, where the lane select's mux fabric and the output
+# units hold the densest pins, without spreading the rest of the spine and
+# its clock tree as 0.55 did. On run r26's power-grid database (probes
+# outside the flow; signal pins in 50 um squares at global placement):
+# without it 49 squares over 350 pins, the densest 394, and the six squares
+# at x 1150 to 1300, y 350 to 450, where the router spent its one-core
+# tail, 317 to 392; with 85% over this box 2 squares over 350 pins (both
+# north of it, the densest 367) and those six 295 to 332. At 80% the placer
+# pushed cells into the east mouth of the read channels (up to 375 pins
+# there), and 40% over a smaller box piled them on the box's edge.
+PLACE_SPREAD_AREAS := 850 50 1600 700 85
 # Output of the issue stop, whose logic stands by the FIFO count register
 STOP_NET       := u_issue.issue_stop
 # Height of the serpentine stripes along which the scan chains run (um)

@@ -694,6 +694,8 @@ puts "eco.tcl: [llength $changed] nets with changed pins"
 # ============================================================================
 set rerouted {}
 set held_changed {}
+set freed {}
+set frees 0
 set antenna_new {}
 set markers "not routed"
 set diode_net ""
@@ -734,10 +736,54 @@ if {$routing} {
   if {$negative eq "held"} {
     lappend routed [[[$flop findITerm SCE] getNet] getName]
   }
-  splice_wires [route_nets $routed $scratch $route_options]
-  lassign [route_markers $scratch/eco_route_drc.rpt $routed] markers ours
-  if {$ours} {
-    error "eco.tcl: $ours router markers on changed nets, see $scratch/eco_route_drc.rpt"
+  # Held nets that a marker of the scratch route names with a changed net:
+  # signal nets only, never a clock, supply, special or dont_touch net
+  proc marker_partners {report nets} {
+    set block [ord::get_db_block]
+    set partners {}
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+      if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+      set names {}
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.*)$} $source -> name]} {
+          lappend names $name
+        }
+      }
+      set ours [llength [lmap name $names {expr {$name in $nets ? $name : [continue]}}]]
+      if {!$ours} continue
+      foreach name $names {
+        if {$name in $nets || $name in $partners} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+        lappend partners $name
+      }
+    }
+    close $file
+    return $partners
+  }
+
+  # The first scratch route. Where it leaves a marker on a changed net, the
+  # held signal nets named with it are freed and routed again with the
+  # changed nets, at most ECO_FREE_ROUNDS times: in run r29 the router left
+  # two Metal2 shorts between the stop net and a held net whose wire passed
+  # the root gate's output pin, and it cannot move a held wire. Freed nets
+  # keep their pins, and the report lists them.
+  set route_folder $scratch
+  splice_wires [route_nets $routed $route_folder $route_options]
+  lassign [route_markers $route_folder/eco_route_drc.rpt $routed] markers ours
+  while {$ours} {
+    set partners [marker_partners $route_folder/eco_route_drc.rpt $routed]
+    if {$frees >= $::env(ECO_FREE_ROUNDS) || ![llength $partners]} {
+      error "eco.tcl: $ours router markers on changed nets after [llength $freed] held nets freed, see $route_folder/eco_route_drc.rpt"
+    }
+    incr frees
+    puts "eco.tcl: $ours router markers on changed nets; held nets freed: [join $partners { }]"
+    lappend freed {*}$partners
+    lappend routed {*}$partners
+    set route_folder $scratch/free_$frees
+    splice_wires [route_nets $routed $route_folder $route_options]
+    lassign [route_markers $route_folder/eco_route_drc.rpt $routed] markers ours
   }
   elapsed "routing"
 
@@ -839,7 +885,7 @@ if {$routing} {
     set new [expr {[dict exists $wires_after $name] ? [dict get $wires_after $name] : {}}]
     if {$old ne $new} {
       lappend rerouted $name
-      if {$name ni $changed} {
+      if {$name ni $changed && $name ni $freed} {
         lappend held_changed $name
       }
     }
@@ -942,7 +988,7 @@ foreach name $changed {
 puts $file ""
 puts $file "Nets with changed wires ([llength $rerouted])"
 foreach name $rerouted {
-  puts $file "  $name[expr {$name in $held_changed ? { (held)} : {}}]"
+  puts $file "  $name[expr {$name in $held_changed ? { (held)} : $name in $freed ? { (held, freed)} : {}}]"
 }
 close $file
 
@@ -963,6 +1009,7 @@ puts $file "Nets, pins changed   [llength $changed] (highest load count $fanout_
 if {$routing} {
   puts $file "Nets, wires changed  [llength $rerouted]"
   puts $file "Held nets changed    [llength $held_changed]"
+  puts $file "Held nets freed      [llength $freed][expr {[llength $freed] ? " ([join $freed { }]), in $frees routes again" : ""}]"
   puts $file "Router markers       $markers in the die after the scratch route, none on changed nets"
   puts $file "Checker markers      $check_summary (check_drc on the spliced wires)"
   puts $file "Antenna violations   [llength [antenna_nets $reports/eco_antennas.txt]] nets, [llength $antenna_before] in the base, new: [expr {[llength $antenna_new] ? [join $antenna_new { }] : "none"}]"
