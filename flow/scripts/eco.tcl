@@ -522,9 +522,69 @@ dict for {name net} $candidates {
     set reset_loads $count
   }
 }
+# Where none has room (run r30: the count registers' reset net and its
+# siblings all had eight loads), the buffer tree that the count registers'
+# reset comes through: every net driven by an sg13g2_buf_* cell below the
+# last buffer ahead of the reset's source, the source net itself left out.
+# The net with room whose nearest pin stands closest to the island's flop
+# wins, so that the change adds the least wire; recovery and removal at the
+# flop are timed in sign-off.
+set reset_tier "a count register's reset net or a sibling's"
 if {$reset_net eq ""} {
-  error "eco.tcl: no reset net of the count registers, or of a sibling buffer, has room under the fanout limit"
+  set top [[[lindex $count_registers 0] findITerm RESET_B] getNet]
+  while 1 {
+    set driver [$top getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+    set above [[[$driver getInst] findITerm A] getNet]
+    set above_driver [$above getFirstOutput]
+    if {$above_driver eq "NULL" || ![string match sg13g2_buf_* [[[$above_driver getInst] getMaster] getName]]} break
+    set top $above
+  }
+  set tree [dict create]
+  set pending [list $top]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $tree [$net getName]]} continue
+    dict set tree [$net getName] $net
+    foreach term [loads $net] {
+      set inst [$term getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set below [[$inst findITerm X] getNet]
+      if {$below ne "NULL"} {
+        lappend pending $below
+      }
+    }
+  }
+  lassign [[$flop findITerm RESET_B] getAvgXY] found flop_x flop_y
+  set reset_reach ""
+  dict for {name net} $tree {
+    set count [load_count $net]
+    if {$count >= $::env(MAX_FANOUT)} continue
+    set reach ""
+    foreach term [$net getITerms] {
+      lassign [$term getAvgXY] found x y
+      if {!$found} continue
+      set d [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+      if {$reach eq "" || $d < $reach} {
+        set reach $d
+      }
+    }
+    if {$reach eq ""} continue
+    if {$reset_net eq "" || $reach < $reset_reach || ($reach == $reset_reach && $count < $reset_loads)} {
+      set reset_net $net
+      set reset_loads $count
+      set reset_reach $reach
+    }
+  }
+  set candidates $tree
+  set reset_tier [format "the reset's buffer tree, nearest pin %.1f um from the flop" \
+    [expr {$reset_net eq "" ? 0 : [ord::dbu_to_microns $reset_reach]}]]
 }
+if {$reset_net eq ""} {
+  error "eco.tcl: no net of the count registers' reset buffer tree has room under the fanout limit"
+}
+puts "eco.tcl: reset net [$reset_net getName] ($reset_tier), $reset_loads loads"
 
 # ----------------------------------------------------------------------------
 # Timing ahead of the change
@@ -696,6 +756,7 @@ set rerouted {}
 set held_changed {}
 set freed {}
 set frees 0
+set check_freed 0
 set antenna_new {}
 set markers "not routed"
 set diode_net ""
@@ -763,28 +824,34 @@ if {$routing} {
     return $partners
   }
 
-  # The first scratch route. Where it leaves a marker on a changed net, the
-  # held signal nets named with it are freed and routed again with the
-  # changed nets, at most ECO_FREE_ROUNDS times: in run r29 the router left
-  # two Metal2 shorts between the stop net and a held net whose wire passed
-  # the root gate's output pin, and it cannot move a held wire. Freed nets
-  # keep their pins, and the report lists them.
-  set route_folder $scratch
-  splice_wires [route_nets $routed $route_folder $route_options]
-  lassign [route_markers $route_folder/eco_route_drc.rpt $routed] markers ours
-  while {$ours} {
-    set partners [marker_partners $route_folder/eco_route_drc.rpt $routed]
-    if {$frees >= $::env(ECO_FREE_ROUNDS) || ![llength $partners]} {
-      error "eco.tcl: $ours router markers on changed nets after [llength $freed] held nets freed, see $route_folder/eco_route_drc.rpt"
+  # A scratch route of the nets in ::routed into folder. Where it leaves a
+  # marker on one of them, the held signal nets named with it are freed
+  # (added to ::routed and ::freed) and the nets are routed again, at most
+  # ECO_FREE_ROUNDS times: in run r29 the router left two Metal2 shorts
+  # between the stop net and a held net whose wire passed the root gate's
+  # output pin, and it cannot move a held wire. Freed nets keep their pins,
+  # and the report lists them. Returns the router's marker count in the die.
+  proc route_freeing {folder} {
+    splice_wires [route_nets $::routed $folder $::route_options]
+    lassign [route_markers $folder/eco_route_drc.rpt $::routed] markers ours
+    set rounds 0
+    while {$ours} {
+      set partners [marker_partners $folder/eco_route_drc.rpt $::routed]
+      if {$rounds >= $::env(ECO_FREE_ROUNDS) || ![llength $partners]} {
+        error "eco.tcl: $ours router markers on changed nets after [llength $::freed] held nets freed, see $folder/eco_route_drc.rpt"
+      }
+      incr rounds
+      incr ::frees
+      puts "eco.tcl: $ours router markers on changed nets; held nets freed: [join $partners { }]"
+      lappend ::freed {*}$partners
+      lappend ::routed {*}$partners
+      set folder $folder/free_$rounds
+      splice_wires [route_nets $::routed $folder $::route_options]
+      lassign [route_markers $folder/eco_route_drc.rpt $::routed] markers ours
     }
-    incr frees
-    puts "eco.tcl: $ours router markers on changed nets; held nets freed: [join $partners { }]"
-    lappend freed {*}$partners
-    lappend routed {*}$partners
-    set route_folder $scratch/free_$frees
-    splice_wires [route_nets $routed $route_folder $route_options]
-    lassign [route_markers $route_folder/eco_route_drc.rpt $routed] markers ours
+    return $markers
   }
+  set markers [route_freeing $scratch]
   elapsed "routing"
 
   check_antennas -report_file $reports/eco_antennas.txt
@@ -818,38 +885,51 @@ if {$routing} {
   }
 
   # The router's checker on the spliced wires (eco_route.tcl, check_spliced).
-  # A marker on a changed net becomes a blockage on its layer, a margin of
-  # ECO_CHECK_GROW wider, and the changed nets are routed again in scratch
-  # with every blockage so far, up to ECO_CHECK_ROUNDS times; a marker left
-  # after that stops the change.
+  # The held signal nets that its markers name with a changed net are freed
+  # and every changed net is routed again (route_freeing); a marker that
+  # names no net that can be freed becomes a blockage on its layer, a margin
+  # of ECO_CHECK_GROW wider, for the routes after it. At most
+  # ECO_CHECK_ROUNDS routes again; a marker left after that stops the
+  # change. In run r30's base the first check found five Metal2 spacings
+  # between changed nets and five held nets; blockages on them alone left
+  # the next route with markers against the blockages at the count
+  # register's pins.
   set checked $routed
   if {$diode_net ne ""} {
     set checked [lsort -unique [concat $checked $repaired]]
   }
   set blockages {}
   set reroutes 0
+  set check_freed 0
   set grow [ord::microns_to_dbu $::env(ECO_CHECK_GROW)]
   while 1 {
-    set found [check_spliced $checked $::env(ECO_CHECK_MARGIN) $reports/eco_check_$reroutes.rpt $scratch/check_session]
+    set report $reports/eco_check_$reroutes.rpt
+    set found [check_spliced $checked $::env(ECO_CHECK_MARGIN) $report $scratch/check_session]
     puts "eco.tcl: wire check $reroutes: [llength $found] markers on changed nets"
     if {![llength $found]} break
     if {$reroutes >= $::env(ECO_CHECK_ROUNDS)} {
-      error "eco.tcl: [llength $found] checker markers on changed nets after $reroutes routes with blockages, see $reports/eco_check_$reroutes.rpt"
+      error "eco.tcl: [llength $found] checker markers on changed nets after $reroutes routes again, see $report"
     }
     incr reroutes
-    foreach marker $found {
-      lassign $marker layer x1 y1 x2 y2
-      lappend blockages [list $layer [expr {$x1 - $grow}] [expr {$y1 - $grow}] \
-                                     [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+    set partners [marker_partners $report $checked]
+    if {[llength $partners]} {
+      puts "eco.tcl: held nets freed by wire check [expr {$reroutes - 1}]: [join $partners { }]"
+      lappend freed {*}$partners
+      lappend checked {*}$partners
+      incr check_freed [llength $partners]
+    } else {
+      foreach marker $found {
+        lassign $marker layer x1 y1 x2 y2
+        lappend blockages [list $layer [expr {$x1 - $grow}] [expr {$y1 - $grow}] \
+                                       [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+      }
+      dict set route_options blockages $blockages
     }
-    dict set route_options blockages $blockages
-    splice_wires [route_nets $checked $scratch/check_$reroutes $route_options]
-    lassign [route_markers $scratch/check_$reroutes/eco_route_drc.rpt $checked] markers ours
-    if {$ours} {
-      error "eco.tcl: $ours router markers on changed nets, see $scratch/check_$reroutes/eco_route_drc.rpt"
-    }
+    set routed $checked
+    route_freeing $scratch/check_$reroutes
+    set checked $routed
   }
-  set check_summary "0 on changed nets after [llength $blockages] blockages and $reroutes routes again"
+  set check_summary "0 on changed nets after $check_freed held nets freed, [llength $blockages] blockages and $reroutes routes again"
   if {$reroutes} {
     check_antennas -report_file $reports/eco_antennas.txt
     set antenna_new [lmap name [antenna_nets $reports/eco_antennas.txt] {expr {$name in $antenna_before ? [continue] : $name}}]
@@ -1002,14 +1082,14 @@ puts $file [format "Island               %d (%s), %.1f um from the count registe
 puts $file "Cells used           [$flop getName] (stopped), [join $used_cells { }]"
 puts $file "Stop net             [$stop_net getName], now driven by spare_${island}_$stop_driver"
 puts $file "Old term free < 6    [$free_below_6 getName], from [$root getName] ([[$root getMaster] getName]), the one cut"
-puts $file "Reset net            [$reset_net getName], [expr {$reset_loads + 1}] loads with the flop (of [dict size $candidates] candidates)"
+puts $file "Reset net            [$reset_net getName], [expr {$reset_loads + 1}] loads with the flop (of [dict size $candidates] candidates: $reset_tier)"
 puts $file "Logic                64 states of count and stopped give the stop rule"
 puts $file "Instances changed    [llength $moved]"
 puts $file "Nets, pins changed   [llength $changed] (highest load count $fanout_high, limit $::env(MAX_FANOUT))"
 if {$routing} {
   puts $file "Nets, wires changed  [llength $rerouted]"
   puts $file "Held nets changed    [llength $held_changed]"
-  puts $file "Held nets freed      [llength $freed][expr {[llength $freed] ? " ([join $freed { }]), in $frees routes again" : ""}]"
+  puts $file "Held nets freed      [llength $freed][expr {[llength $freed] ? " ([join $freed { }]): [expr {[llength $freed] - $check_freed}] for the router's markers in $frees routes again, $check_freed for the wire check's" : ""}]"
   puts $file "Router markers       $markers in the die after the scratch route, none on changed nets"
   puts $file "Checker markers      $check_summary (check_drc on the spliced wires)"
   puts $file "Antenna violations   [llength [antenna_nets $reports/eco_antennas.txt]] nets, [llength $antenna_before] in the base, new: [expr {[llength $antenna_new] ? [join $antenna_new { }] : "none"}]"
