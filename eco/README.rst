@@ -117,7 +117,11 @@ The register ``stopped`` is the spare flop of the island nearest the FIFO
 count register and keeps its name (``spare_<n>_flop``), because the frozen
 check matches cells by name. Its clock leaf and scan link stay as built.
 Its D takes the new stop, and its RESET_B the core reset net of a count
-register, through a reset buffer with room under the fanout limit of 8.
+register, or of a sibling reset buffer, with room under the fanout limit
+of 8. Where all of those are full (run r30), it takes the net of the count
+registers' reset buffer tree, below the last buffer ahead of the reset's
+source, whose nearest pin stands closest to the flop among those with
+room.
 The old stop logic is cut once. The stop net is taken off the old root
 gate, whose output then drives a new net ``spare_<n>_free_below_6`` that
 carries free < 6, and every other old gate stays connected.
@@ -166,8 +170,15 @@ width at each end, which showed as spacing markers against the held
 wires. global_route and detailed_route then route the changed nets, and
 their routing statements are read from the scratch session's DEF and
 encoded into the patched database as the DEF reader encodes them, because
-read_def -incremental reads no NETS section. A router marker on a changed
-net fails the change.
+read_def -incremental reads no NETS section. Where the scratch route
+leaves a marker on a changed net, the held signal nets that the marker
+names with it (never a clock, supply, special or dont_touch net) are
+freed: they join the routed nets, keep their pins, and the route runs
+again, at most ECO_FREE_ROUNDS (2) times. The router cannot move a held
+wire, and in run r29 two Metal2 shorts against a held wire beside the
+stop net's root gate stopped the change. A marker on a changed net left
+after that fails the change. The reports list freed nets as held and
+freed, and the held-wire check leaves them out.
 
 Antenna ratios on the changed nets are met by the router's choice of
 layers. If one changed net breaks a ratio, the island's diode is moved
@@ -194,7 +205,9 @@ Antennas           A net with a violation that the base's       ``antenna``: a d
                    check_antennas did not report                Metal1 wire on a gate pin
 Router markers     A marker on a changed net
 Checker markers    A check_drc marker on a changed net that is
-                   left after ECO_CHECK_ROUNDS routes with
+                   left after ECO_CHECK_ROUNDS routes again,
+                   each after freeing the held nets that the
+                   markers name or, where they name none, with
                    blockages (``ECO_CHECK_ROUNDS=0`` stops at
                    the first marker)
 Clock, scan,       A change to the tree's cells or sinks, to
@@ -215,6 +228,19 @@ status 2 ("1 checker markers on changed nets after 0 routes with
 blockages"). With the setting's value of 3, the same base needed one
 route with the marker's blockage and then checked clean (run r26 record,
 section 4).
+
+Freeing held nets was run on two bases, outside the flow through ``make
+run-script``. On run r29's base the scratch route left two Metal2 shorts
+between the stop net and the held net ``_018825_``; freed, it routed
+clean, and the change ended with 19 nets' wires changed and no marker.
+On run r30's base the reset nets of the count registers were full (the
+reset buffer tree gave ``net23742``, 86.2 um from the flop), the scratch
+route freed one held net, and the wire check freed five more over three
+routes and turned one marker into a blockage; the change ended with 22
+nets' wires changed and no marker. ``ECO_NEGATIVE=held`` on r29's base
+still stopped the script on the scan enable's wire ("wires of 1 held nets
+changed: net27336"), after freeing one held net that its scratch route's
+markers named (runs/r30_south_spread.rst, sections 7 and 10).
 
 4.4 Reports
 -----------

@@ -26,7 +26,9 @@ its figures equal r23's. Run r25, the repair passes in rounds timed on
 global routes (three passes), is recorded in r25_repair_rounds.rst, and run
 r26, global routing at sign-off's corner factors, in
 r26_grt_corner_factors.rst, and run r27, placement at density 0.55, in
-r27_place_density.rst. From r20 the
+r27_place_density.rst, runs r28 and r29 in r28_clock_balance.rst, and
+runs r30 and r31, the south of the spine spread at global placement, in
+r30_south_spread.rst. From r20 the
 estimates use layer values fitted to the kit's extraction, so the grt rows
 before and after r20 do not compare directly.
 The r16 row gives sign-off's figures on the routed database (setup at slow
@@ -102,6 +104,14 @@ r29   Routed (before the passes)                  route      -0.330   -4.759    
 r29   Gates balanced on routed wires, pass 3      route      -0.235   -0.509     +0.050    0         0      --            --
 r29   (sign-off, base: fail; skew 0.360 ns)       signoff    -0.193   -0.352     +0.080    0         0      927,378 um2   --
 r29   (late change: eco.tcl stopped, 2 markers)   eco        --       --         --        --        2      --            --
+r30   South of the spine spread at 85% (placed)   place      +0.003   0.0        -0.437    --        --     818,554 um2   56,337
+r30   (global route)                              grt        -0.200   -0.840     +0.049    0         --     --            --
+r30   Routed (before the passes)                  route      -0.200   -1.649     -0.013    0         0      --            --
+r30   Pass 2 (pass 3 skipped)                     route      +0.100   0.0        +0.052    0         0      --            --
+r30   (sign-off, base; register skew 0.403 ns)    signoff    +0.242   0.0        +0.081    0         0      914,862 um2   --
+r30   (late change: eco.tcl stopped, reset net)   eco        --       --         --        --        --     --            --
+r31   Reset tree, freed held nets (base as r30)   signoff    +0.242   0.0        +0.081    0         0      914,862 um2   --
+r31   (late change, sign-off, same make)          signoff    +0.255   0.0        +0.081    0         0      914,862 um2   --
 ====  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
 
 The r19b and r20c rows give the repair stage's figures on its own

@@ -1,0 +1,17 @@
+name,figure,value
+efg,bench_conflict_free_extra_cycles,0
+efg,bench_first_state_cycles,12
+efg,bench_row_overhead_pct,0.28
+efg,cell_area_um2,914862
+efg,core_area_um2,4.498e+06
+efg,die_area_um2,4.59392e+06
+efg,excepted_endpoints,438
+efg,exceptions,12
+efg,hold_slack_ns,0.081132
+efg,max_delays_ns,8
+efg,period_ns,8.695
+efg,power_mw,50.6827
+efg,setup_slack_ns,0.241943
+efg,synth_cells,83549
+efg,timed_endpoints,23486
+efg,wire_length_um,5.01175e+06

@@ -132,6 +132,18 @@ r26's database (runs/r27_place_density.rst). Runs r28 and r29 kept 0.55
 with the clock gates balanced on the routed wires; r29's make took
 3 h 10 min here, on a day when this machine ran slower, and signed off
 neither revision, so the flow stays at 0.60 (runs/r28_clock_balance.rst).
+From commit dd71841 global placement spreads only the south of the spine
+(a partial placement blockage at 85% over the lane select's fabric and
+the output units, PLACE_SPREAD_AREAS, removed after the stage), at
+density 0.60 elsewhere. **Run r31** (commit e1365ab, the flow as it now
+stands) took 3 h 10 min from an empty clone on the same machine and pinning,
+with both revisions signed off in that one make: 1 h 54 min up to the
+end of the last pass and 1 h 16 min from the final database to the end
+of both sign-off runs, on an evening when this machine ran about 20%
+slower than for run r30, which did the same base work to the last pass
+in 1 h 35 min. On the slower machine that would be about 5 h 3 min, scaling
+the multi-threaded stages by 1.66, or 5 h 16 min scaling the whole make
+by 1.66; both are estimates, not runs (runs/r30_south_spread.rst, section 9).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make global_route`, `make route`, `make route_repair` (the first repair
@@ -251,38 +263,51 @@ route against a held net. Commit bd62f06 sets the flow back to that of
 commit 6df192f, which builds r26's database (runs/r28_clock_balance.rst;
 layout in runs/r29_layout.png). Neither run is a release.
 
+**Runs r30 and r31** keep density 0.60 and spread only the south of the
+spine at global placement (commit dd71841): a partial blockage at 85%
+over x 850 to 1600 um, y 50 to 700 um, removed after the stage, took the
+router's stubborn squares from 317 to 392 signal pins to 295 to 332 on
+r26's placement. In run r30 (one `make signoff` from an empty clone of
+dd71841) the route stage took 2,558 s against r26's 5,300 s, the first
+detailed_route call's one-core tail 463 s against 2,093 s, and the first
+pass 1,025 s against 1,954 s. The base ended in SIGNOFF PASS with setup
++0.242 ns at slow, hold +0.081 ns at fast and a register skew of
+0.403 ns (r26: 0.469), within the plan's 0.5 ns, and the routed
+utilization of 53.7% passed the floorplan check. Its late change stopped
+in eco.tcl: the count registers' reset nets had no room under the fanout
+limit. Commit e1365ab lets the spare flop take the nearest reset-tree net
+with room and lets the late change free the held nets that its router's
+and checker's markers name (dd71841 freed them for the scratch route
+only), and run r31, one `make signoff` from an empty clone of e1365ab,
+rebuilt the same base (same final DEF, same sign-off figures) and
+signed off both revisions in that one make: base SIGNOFF PASS (28
+checks, every item as r30's) and late change SIGNOFF PASS (29 checks,
+frozen among them; setup +0.255 ns at slow, hold +0.081 ns at fast) (runs/r30_south_spread.rst; recorded figures in
+runs/r30_signoff.csv and runs/r31_signoff.csv, layout in runs/r30_layout.png). Neither run is
+a release: `signoff run --release` was not run.
+
 Open:
 
-* `make signoff` does not reach about five hours on the slower machine
-  with the flow as it stands: run r26
-  took 3 h 32 min here, about 5 h 51 min scaled, and signed off only the
-  base in that make (the late change in a second make, after commit
-  f270889). In each of its detailed_route calls the router spent about
-  half an hour on one core on a few tiles at the south end of the lane
-  select's mux fabric (runs/r26_grt_corner_factors.rst, section 6).
-  Run r27 spread that fabric (PLACE_DENSITY 0.55) and took 2 h 36 min
-  with both revisions signed off, but missed the plan's register skew
-  (0.586 ns against 0.5 ns at slow) and the floorplan check's
-  utilization band (54.1%). Run r29 held both at 0.55 (0.360 ns,
-  54.0%) and failed sign-off instead: base setup
-  -0.193 ns at slow on mf_ready to fifo_count[2] and one capacitance
-  limit, and the late change's scratch route. The next steps, not run:
-  balancing that does not raise the mean clock arrival that the port
-  budgets count from, repair rounds that remove the rebuffer chains they
-  leave on a failing path or stop when a round makes it worse, and a
-  scratch route for the late change that frees the nets beside the stop
-  net's root gate (runs/r28_clock_balance.rst, section 8).
+* `make signoff` takes 3 h 10 min here (run r31), which is about five
+  hours on the slower machine by estimate (5 h 3 min by stage, 5 h 16 min
+  by a uniform factor), not below it; no run was made on that machine.
+  What is left after the router's one-core tail went is the length of
+  the multi-threaded routing and repair stages and of sign-off's own
+  checks (its DRC deck alone took 53 to 59 min in r31), which the flow
+  does not control (runs/r30_south_spread.rst, section 9).
+* The spread box (PLACE_SPREAD_AREAS) is in die coordinates, fitted to
+  this floorplan; a change that moves the lane select's fabric needs it
+  fitted again.
 * The stricter copy of the kit's antenna deck that `signoff help closing`
   gives for IHP (a diode counts only where it joins the net at the layer
-  checked) found three gates over the limit of 200 on each of runs r26
-  and r27, two or three of them SRAM inputs; one net of each run, at
-  A_ADDR[6] of u_line_buffer.bank_r3_c1, reads 247.4 (r26) or 232.6
-  (r27), over the 220 that those notes let stand. In r27 that net's
-  diode from macro_antennas.tcl stands 25 um from the pin, where
-  legalization put it, and the router joined it on Metal5, above the
-  net's long Metal4 wire. Sign-off's antenna check and the kit's deck
-  pass it. No diode placement or routing that joins the diode lower has
-  been tried (runs/r27_place_density.rst, section 10).
+  checked) found one SRAM-input net over the 220 that those notes let
+  stand on each of runs r26 and r27 (A_ADDR[6] of
+  u_line_buffer.bank_r3_c1: 247.4 and 232.6), whose diode the router
+  joined above the net's long wire (runs/r27_place_density.rst, section
+  10). On run r30's GDS, which r31's base equals, it found four nets over
+  200, at most 204.9, and none over 220 (runs/r30_south_spread.rst,
+  section 10). No diode placement that joins the diode lower has been
+  made, so a later placement may bring such a net back.
 * The repair rounds count changed cells, not pin swaps: a round that only
   swaps pins ends them, and swapped nets keep their old extracted wires in
   the rounds' timing (STA-1651 warnings). The first pass would also lock a
