@@ -86,7 +86,7 @@ module efg_bitmap_writer
   logic        input_user_next;
   logic        half_valid_next;
   logic [15:0] row_next;
-  logic [15:0] row_limit_next;
+  logic [16:0] row_limit_next;
   logic [2:0]  buffer_count_next;
   logic        move_on_next;
 
@@ -305,12 +305,13 @@ module efg_bitmap_writer
   // ==========================================================================
   // Ready is registered, so the move-on rule is evaluated on the state that
   // the input register will see in the next cycle.
-  assign row_limit_next = base_next + 16'(RESIDENT_ROWS);
+  // Seventeen bits, so that a base of 65,504 and above does not wrap the limit
+  assign row_limit_next = {1'b0, base_next} + 17'(RESIDENT_ROWS);
 
   assign move_on_next =
     (input_user_next && !band_active_next && !strobe_held_next && !strobe_waiting_next &&
      buffer_count_next == 3'd0) ||
-    (!input_user_next && row_next < row_limit_next &&
+    (!input_user_next && {1'b0, row_next} < row_limit_next &&
      (!half_valid_next || buffer_count_next != 3'(WRITE_BUFFER)));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -319,7 +320,7 @@ module efg_bitmap_writer
       row_below_limit <= 1'b1;
     end else begin
       bm_tready       <= !input_valid_next || move_on_next;
-      row_below_limit <= row_next < row_limit_next;
+      row_below_limit <= {1'b0, row_next} < row_limit_next;
     end
   end
 
@@ -327,7 +328,7 @@ module efg_bitmap_writer
   // Checks
   // ==========================================================================
   a_write_below_base : assert property (@(posedge clk) disable iff (!rst_n)
-    !write_grant || head.row < base + 16'(RESIDENT_ROWS));
+    !write_grant || {1'b0, head.row} < {1'b0, base} + 17'(RESIDENT_ROWS));
 
   a_grant_pending : assert property (@(posedge clk) disable iff (!rst_n)
     !write_grant || write_pending);

@@ -49,13 +49,13 @@ module efg_issue
   // Fields of one lane as the decision sees them
   typedef struct packed {
     logic [6:0]  word;
-    logic [6:0]  word_less;
+    logic [7:0]  word_less;
     logic [3:0]  pixel;
     logic        x_inc;
     logic        x_cross;
     logic [4:0]  y0;
-    logic [4:0]  y0_less1;
-    logic [4:0]  y0_less2;
+    logic [5:0]  y0_less1;
+    logic [5:0]  y0_less2;
     logic        y_inc;
     logic [5:0]  y1;
     logic [3:0]  row_banks;
@@ -74,13 +74,13 @@ module efg_issue
     logic [1:0] bank0;
     logic [1:0] bank1;
     result.word         = coord.x0[10:4];
-    result.word_less    = coord.x0[10:4] - 7'd1;
+    result.word_less    = {1'b0, coord.x0[10:4]} - 8'd1;
     result.pixel        = coord.x0[3:0];
     result.x_inc        = coord.x0 != 11'(BITMAP_COLUMNS - 1);
     result.x_cross      = coord.x0[3:0] == 4'hf && result.x_inc;
     result.y0           = coord.y0;
-    result.y0_less1     = coord.y0 - 5'd1;
-    result.y0_less2     = coord.y0 - 5'd2;
+    result.y0_less1     = {1'b0, coord.y0} - 6'd1;
+    result.y0_less2     = {1'b0, coord.y0} - 6'd2;
     result.y_inc        = coord.y0 != 5'(RESIDENT_ROWS - 1);
     result.y1           = {1'b0, coord.y0} + 6'(result.y_inc);
     bank0               = coord.y0[1:0] + bank_offset;
@@ -153,9 +153,10 @@ module efg_issue
     logic y_ok;
     logic resident_ok;
     logic conflict;
-    x_ok        = lane.word == window_anchor || (lane.word_less == window_anchor && !lane.x_cross);
-    y_ok        = lane.y0 == window_row || lane.y0_less1 == window_row ||
-                  (lane.y0_less2 == window_row && !lane.y_inc);
+    // One bit wider, so that word 0 never fits anchor 127 and row 0 never row 31
+    x_ok        = lane.word == window_anchor || (lane.word_less == {1'b0, window_anchor} && !lane.x_cross);
+    y_ok        = lane.y0 == window_row || lane.y0_less1 == {1'b0, window_row} ||
+                  (lane.y0_less2 == {1'b0, window_row} && !lane.y_inc);
     resident_ok = lane.y1 < resident;
     conflict    = |(lane.row_banks & rows) && |(lane.column_banks & columns);
     return x_ok && y_ok && resident_ok && !(forced && conflict);
@@ -367,7 +368,7 @@ module efg_issue
     assign desc.x_pos  = {view_issue[p].word != anchor, view_issue[p].pixel};
     assign desc.x_inc  = view_issue[p].x_inc;
     assign desc.y0_row = view_issue[p].y0 == window_top      ? 2'd0 :
-                         view_issue[p].y0_less1 == window_top ? 2'd1 : 2'd2;
+                         view_issue[p].y0_less1 == {1'b0, window_top} ? 2'd1 : 2'd2;
     assign desc.y1_row = desc.y0_row + 2'(view_issue[p].y_inc);
     assign desc.fx     = view_issue[p].fx;
     assign desc.fy     = view_issue[p].fy;
