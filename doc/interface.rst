@@ -119,21 +119,23 @@ relative to each other. In ``test_mode`` the synchronizers are bypassed.
 No port accepts a transfer while the logic behind it is in reset. The state
 of each port during and just after a reset is given in the following table.
 "Release" is the first ``core_clk`` or ``apb_pclk`` edge at which the
-domain's synchronized reset is inactive.
+domain's synchronized reset is inactive (the third edge of that clock after
+the reset port rises).
 
 ==============  ===========================  ===============================
 Port            While in reset               After release
 ==============  ===========================  ===============================
-bm_tready       low (core reset)             high one cycle after release at
-                                             the earliest
+bm_tready       low (core reset)             high from the release edge, so
+                                             a beat can be taken at the next
+                                             edge
 mf_valid        low (core reset)             low until the first word of a
                                              band
 step_strobe     ignored (core reset)         a strobe sampled at release is
                                              accepted
 APB, APB side   apb_pready and apb_pslverr   first access served normally
 registers       low (APB reset)
-APB, core side  PSLVERR while the core is    PSLVERR for up to three further
-registers       in reset                     ``apb_pclk`` cycles, until the
+APB, core-side  PSLVERR while the core is    PSLVERR for up to three further
+accesses        in reset                     ``apb_pclk`` cycles, until the
                                              APB side sees the release
 ==============  ===========================  ===============================
 
@@ -172,19 +174,21 @@ bm_tuser        high on beat 0 of row 0 of a bitmap
 4.2 Rows and flow control
 -------------------------
 
-Rows are numbered from 0 in arrival order. After a core reset the first beat
-is beat 0 of row 0 whether or not ``bm_tuser`` is high. The writer counts
-beats itself. A ``bm_tlast`` that disagrees with the count sets
-``FRAME_ERR``, and the count is kept.
+Rows are numbered from 0 in arrival order. A bitmap has at most 65,535
+rows. After a core reset the first beat is beat 0 of row 0 whether or not
+``bm_tuser`` is high. The writer counts beats itself. A ``bm_tlast`` that
+disagrees with the count sets ``FRAME_ERR``, and the count is kept.
 
 ``bm_tready`` falls when a beat of row ``y`` with ``y >= base + 32`` reaches
 the input register, where ``base`` is the base row of the active band or,
 with no band active, of the last band (0 after a reset or a bitmap start).
 It rises again after a band start has moved ``base`` far enough. A beat with
 ``bm_tuser`` high waits in the input register until no band is active, no
-strobe is held or registered, and the writer is empty. It then restarts the
-row count, ``base`` and ``rows_done`` at 0. A partial row in progress is
-dropped.
+strobe is held or registered, and the write buffer is empty. It then
+restarts the row count, ``base`` and ``rows_done`` at 0. A partial row in
+progress is dropped. The first strobe of a new bitmap must follow its bitmap
+start, which ROWS_DONE shows by restarting at 0. An earlier strobe starts a
+band of the old bitmap.
 
 Every bitmap row that a band reads must arrive. A lane whose rows have not
 arrived is carried, so a band that reads a row beyond the end of the bitmap
@@ -237,17 +241,19 @@ The slave follows APB with ``apb_pstrb`` and without PPROT. An access has a
 setup phase (``apb_psel`` high, ``apb_penable`` low) and an access phase
 (both high) that lasts until ``apb_pready`` is high. The master must hold the
 address, write flag and write data stable through both phases.
-``apb_pstrb`` is ignored, every write stores a whole word, and
-``apb_paddr[1:0]`` are ignored.
+``apb_pstrb`` is ignored, every write stores a whole word, and an access
+whose ``apb_paddr[1:0]`` are not 0 is unmapped.
 
-An access to an APB-side register completes with no wait state, so
-``apb_pready`` is high in the first cycle of the access phase. An access to a
-core-side register is carried to the core domain and back through a
-request and acknowledge crossing. It completes after 3 to 6 wait states at
-the ``func`` frequencies, depending on the phase of the two clocks, and
-software must not rely on the count. ``apb_pslverr`` and ``apb_prdata`` are
-valid only in the cycle in which ``apb_pready`` is high. A write that ends
-with PSLVERR changes nothing.
+Only STATUS accesses, TILE_HI and COMMIT writes and ROWS_DONE reads (the
+core-side accesses) are carried to the core domain and back through a
+request and acknowledge crossing. Every other access, unmapped ones
+included, completes with no wait state, with ``apb_pready`` high in the
+first cycle of the access phase. A core-side access completes after 6 or 7
+wait states at the ``func`` frequencies, depending on the phase of the two
+clocks, or after 7 or 8 when its setup phase is sampled at the release of
+the APB reset. Software must not rely on the count. ``apb_pslverr`` and
+``apb_prdata`` are valid only in the cycle in which ``apb_pready`` is high.
+A write that ends with PSLVERR changes nothing.
 
 7.2 Register map
 ----------------
@@ -294,7 +300,10 @@ ROWS_DONE    15:0     ROWS             complete rows of the bitmap
 ===========  =======  ===============  ====================================
 
 Writing 1 to a sticky STATUS bit clears it. Writes to bits 0 to 3 are
-ignored.
+ignored. CLAMP_X and CLAMP_Y are set by a coordinate outside its clamp range
+(the specification, section 2.3) when the displacement unit computes it,
+before its mirror issues. OVERRUN is set at the edge that drops the strobe,
+and FRAME_ERR at the edge at which the beat leaves the input register.
 
 7.3 Loading a tile set
 ----------------------
@@ -358,6 +367,8 @@ COMMIT during a band              Refill at band end, active at the next
                                   band start.
 COMMIT and band start in one      The band starts with the old set. The
 core cycle                        refill starts at that band's end.
+COMMIT and band end in one core   The refill at band end reads the committed
+cycle                             set.
 COMMIT while a commit is pending  Ignored, ends without error.
 STATUS clear and a sticky event   The bit stays set.
 in one core cycle
@@ -365,16 +376,18 @@ ROWS_DONE or STATUS read and an   Order free. The value is sampled in the
 update                            core cycle that takes the request.
 Two APB accesses                  Cannot meet, because APB carries one
                                   access at a time.
-Core reset during a core-side     The access ends with PSLVERR. Whether a
-APB access                        TILE_HI word was stored is order free.
+Core reset during a core-side     The access ends with PSLVERR, or without
+APB access                        error when the core finished it before the
+                                  reset. Whether a TILE_HI word was stored
+                                  is order free.
 APB reset during a core-side      The access is abandoned. A request the
 APB access                        core has not taken is dropped, and one it
                                   has taken is finished. TILE_ADDR clears.
-Access in the first cycle after   ``bm_tready`` rises one cycle after
-the core reset                    release at the earliest. A strobe sampled
-                                  at release is accepted and its band starts
-                                  when the refill at release has its first
-                                  records.
+Access in the first cycle after   ``bm_tready`` is high from the release
+the core reset                    edge, so a beat can be taken at the next
+                                  edge. A strobe sampled at release is
+                                  accepted and its band starts when the
+                                  refill at release has its first records.
 Access in the first cycle after   Served normally.
 the APB reset
 Both resets together              Each domain clears as for its own reset,

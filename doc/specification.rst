@@ -62,10 +62,11 @@ Name                          Value   Meaning
 A bitmap row holds 2,048 pixels of 4 bits. One AXI4-Stream beat carries 8
 pixels: pixel ``x`` of the row lies in beat ``x / 8`` at ``bm_tdata`` bits
 ``4(x mod 8)+3 : 4(x mod 8)``. A row is exactly 256 beats. Rows of a bitmap
-are numbered from 0 in arrival order. ``bm_tuser`` marks the first beat of a
-bitmap (row 0, beat 0). ``bm_tlast`` marks beat 255 of each row. A beat
-count that disagrees with ``bm_tlast`` sets the sticky status bit
-``FRAME_ERR``; the writer follows its own beat count.
+are numbered from 0 in arrival order, and a bitmap has at most 65,535 rows.
+``bm_tuser`` marks the first beat of a bitmap (row 0, beat 0). ``bm_tlast``
+marks beat 255 of each row. A beat count that disagrees with ``bm_tlast``
+sets the sticky status bit ``FRAME_ERR``; the writer follows its own beat
+count.
 
 2.2 Tile record
 ---------------
@@ -112,8 +113,9 @@ are clamped as whole values, fraction included:
    xq_c = min(max(xq, 0), 2047 * 16)
    yq_c = min(max(yq, 0),   31 * 16)      (relative to B)
 
-A clamp of either coordinate sets the sticky status bit ``CLAMP_X`` or
-``CLAMP_Y``. The neighborhood of the mirror is then:
+An ``xq`` outside 0 to 32,752 sets the sticky status bit ``CLAMP_X``, and a
+``yq`` outside 0 to 496 sets ``CLAMP_Y``. A coordinate at a limit does not
+set its bit. The neighborhood of the mirror is then:
 
 .. code-block:: text
 
@@ -449,11 +451,11 @@ All ``mf_`` outputs, ``bm_tready`` and the APB outputs come from flip-flops.
 6.2 APB registers
 -----------------
 
-The registers are 32 bits wide at word addresses. Accesses to registers
-marked core are carried to the core domain and back, so ``apb_pready``
-stays low for a few cycles. ``apb_pstrb`` is ignored (whole words only).
-An unmapped address ends with PSLVERR. The registers are given in the
-following table.
+The registers are 32 bits wide at word addresses. Accesses that need the
+core domain are carried there and back, which adds wait states (the
+interface document, section 7.1). ``apb_pstrb`` is ignored (whole words
+only). An unmapped address ends with PSLVERR. The registers are given in
+the following table.
 
 ======  ===========  ======  ====  ===================================================
 Offset  Name         Access  Side  Fields
@@ -517,9 +519,9 @@ TILE_HI write after COMMIT         PSLVERR, nothing stored
 COMMIT during a band               Refill at band end, active at the next
                                    band start
 Strobe during a refill             Band start waits for the first records
-Access in the first cycle after    Core reset: bm_tready rises one cycle
-a reset ends                       after release at the earliest, and a
-                                   strobe sampled in the first cycle after
+Access in the first cycle after    Core reset: bm_tready is high from the
+a reset ends                       release edge, so a beat can be taken at
+                                   the next edge, and a strobe sampled at
                                    release is accepted. APB reset: the
                                    first access is served normally
 =================================  ===========================================
