@@ -138,6 +138,13 @@ HOLD_MARGIN         := 0.05
 # the free flops' mean.
 GATE_BALANCE_BUFFER    := sg13g2_buf_2
 GATE_BALANCE_TOLERANCE := 0.08
+# Flops further than this (ns) from the mean latency are outliers: an early
+# one on an inner tree net gets a leaf of CTS_EARLY_LEAF, and the parent of
+# a late one's leaf goes from CTS_LATE_FROM to CTS_LATE_TO.
+CTS_OUTLIER_MARGIN := 0.2
+CTS_EARLY_LEAF     := sg13g2_buf_4
+CTS_LATE_FROM      := sg13g2_buf_8
+CTS_LATE_TO        := sg13g2_buf_16
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -342,6 +342,61 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
 
 # ----------------------------------------------------------------------------
+# Register skew outliers
+# ----------------------------------------------------------------------------
+# The tree builder hangs a few flops on inner tree nets beside the leaf
+# buffers, which leaves them a leaf stage ahead of the mean (run r32: 14
+# flops of the gated branches, 0.2 to 0.29 ns early). Each gets a leaf
+# buffer of its own. A buf_8 whose leaves lie far apart ends late (run r32:
+# two, 0.22 to 0.27 ns behind the mean) and becomes a buf_16.
+estimate_parasitics -placement
+set latencies [clock_latencies core_clk [clock_flop_pins core_clk]]
+set flop_mean [lindex [clock_statistics $latencies] 2]
+set margin [expr {$::env(CTS_OUTLIER_MARGIN) * 1e-9}]
+set early_master [[ord::get_db] findMaster $::env(CTS_EARLY_LEAF)]
+set early 0
+set late_parents [dict create]
+foreach {pin latency} $latencies {
+  set term [sta::sta_to_db_pin $pin]
+  set net [$term getNet]
+  if {$latency > $flop_mean + $margin} {
+    set leaf [[$net getFirstOutput] getInst]
+    if {[string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+      set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+      if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $::env(CTS_LATE_FROM)} {
+        dict set late_parents [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+    continue
+  }
+  if {$latency >= $flop_mean - $margin} continue
+  set inner 0
+  foreach other [$net getITerms] {
+    if {[$other isInputSignal] && [string match sg13g2_buf_* [[[$other getInst] getMaster] getName]]} {
+      set inner 1
+    }
+  }
+  if {!$inner} continue
+  lassign [[$term getInst] getLocation] x y
+  set buffer [odb::dbInst_create $block $early_master "early_leaf_$early"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block "early_leaf_$early"]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf_net
+  $term disconnect
+  $term connect $leaf_net
+  incr early
+}
+foreach inst [dict values $late_parents] {
+  $inst swapMaster [[ord::get_db] findMaster $::env(CTS_LATE_TO)]
+}
+puts "Clock outliers: $early early flops on leaf buffers of their own, [dict size $late_parents] late parents sized up"
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 read_constraints
