@@ -51,7 +51,7 @@
        fail($sformatf("case %s is larger than the bench holds", name));
        return;
      end
-@@ -1520,14 +1529,20 @@
+@@ -1526,14 +1535,20 @@
        test_name = "workload";
      if (!$value$plusargs("case=%s", case_name))
        case_name = test_name;
@@ -60,11 +60,11 @@
        rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
      $display("test %s, core_clk period %0.3f ns", test_name, core_period);
  
--    // Two runs take a second case, each case from its own power-up
-+    // Three runs take a second case, each case from its own power-up
+-    // Two runs take two more cases, each case from its own power-up
++    // Three runs take further cases, each case from its own power-up
      case (test_name)
--      "workload", "conflict_free", "latency", "backpressure", "restart":
-+      "workload", "conflict_free", "latency", "restart", "hysteresis":
+-      "workload", "conflict_free", "latency", "backpressure", "restart", "anchor_wrap", "high_base":
++      "workload", "conflict_free", "latency", "restart", "anchor_wrap", "high_base", "hysteresis":
          run_case(case_name);
 +      "backpressure": begin
 +        run_case(case_name);
@@ -205,19 +205,32 @@
    "+case=steep"
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -19,8 +19,9 @@
+@@ -19,14 +19,16 @@
  case files. A watchdog ends a run after 6 ms of simulated time.
  
  Runs that use a case read ``tests/cases/<name>/`` (``+case=`` selects another
--folder). The runs ``clamp`` and ``base_rows`` then run a second case, ``steep``
--and ``stress``, from a new power-up. For each case the bench loads the tile set over APB into set 1, commits it, waits
+-folder). The run ``clamp`` then runs the cases ``steep`` and ``anchor_wrap``,
+-and ``base_rows`` the cases ``stress`` and ``high_base``, each from a new
+-power-up. ``+test=anchor_wrap`` and ``+test=high_base`` run one of those cases
+-alone. For each case the bench loads the tile set over APB into set 1,
+-commits it, waits 120 core cycles and then starts cycle 0. Every word taken
+-is compared with ``expect.hex``, both its contents and the cycle at which it
+-is taken. After the end cycle every expected word must have arrived and every
+-beat of the bitmap must have been accepted.
 +folder, and ``+case_dir=`` another folder in place of ``tests/cases``). The
-+runs ``clamp``, ``base_rows`` and ``backpressure`` then run a second case,
-+``steep``, ``stress`` and ``hysteresis``, from a new power-up. For each case the bench loads the tile set over APB into set 1, commits it, waits
- 120 core cycles and then starts cycle 0. Every word taken is compared with
- ``expect.hex``, both its contents and the cycle at which it is taken. After
- the end cycle every expected word must have arrived and every beat of the
-@@ -52,7 +53,8 @@
++run ``clamp`` then runs the cases ``steep`` and ``anchor_wrap``,
++``base_rows`` the cases ``stress`` and ``high_base``, and ``backpressure``
++the case ``hysteresis``, each from a new power-up. ``+test=anchor_wrap`` and
++``+test=high_base`` run one of those cases alone. For each case the bench
++loads the tile set over APB into set 1, commits it, waits 120 core cycles and
++then starts cycle 0. Every word taken is compared with ``expect.hex``, both
++its contents and the cycle at which it is taken. After the end cycle every
++expected word must have arrived and every beat of the bitmap must have been
++accepted.
+ 
+ The other runs build their own tile set (no clamps, slopes of both signs)
+ and a random bitmap, and compare each word in order with mirror states
+@@ -57,7 +59,8 @@
  ``+test=workload``                                 Case ``workload``; prints ``row_overhead_pct``
  ``+test=conflict_free``                            Case ``conflict_free``; prints ``conflict_free_extra_cycles``
  ``+test=latency``                                  Case ``latency``; prints ``first_state_cycles``
@@ -225,9 +238,9 @@
 +``+test=backpressure``                             Case ``backpressure`` (mf_ready low over a window), then
 +                                                   case ``hysteresis`` (5 to 8 free entries, each held idle)
  ``+test=clamp``                                    Case ``clamp``, then CLAMP_X and CLAMP_Y set, kept by a write
-                                                    of 0 and cleared one at a time by W1C, then case ``steep``
- ``+test=base_rows``                                Case ``base_rows`` (three bands at moving base rows), then
-@@ -188,6 +190,16 @@
+                                                    of 0 and cleared one at a time by W1C, then cases ``steep``
+                                                    and ``anchor_wrap`` (a window at word 127)
+@@ -195,6 +198,16 @@
  off for this case, because the displacement unit keeps that promise in the
  block and the case breaks it on purpose.
  
@@ -246,7 +259,7 @@
  caught by ``efg_tb``.
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -274,6 +274,53 @@
+@@ -357,6 +357,53 @@
      return case
  
  
@@ -297,26 +310,26 @@
 +    return case
 +
 +
- CASES = [
-     ("workload",            case_workload),
-     ("conflict_free",       case_conflict_free),
-@@ -285,6 +332,7 @@
+ def case_high_base(rng):
+     rows = 40
+     base = 65504
+@@ -399,6 +446,7 @@
      ("restart",             case_restart),
      ("stress",              case_stress),
      ("steep",               case_steep),
 +    ("hysteresis",          case_hysteresis),
+     ("high_base",           case_high_base),
+     ("anchor_wrap",         case_anchor_wrap),
  ]
- 
- 
 --- a/tests/gen_issue_cases.py
 +++ b/tests/gen_issue_cases.py
 @@ -14,7 +14,8 @@
  from gen_cases import model
  
  HEADER       = "// generated by tests/gen_issue_cases.py"
--CASES        = ["workload", "conflict_free", "backpressure", "clamp", "stress", "steep"]
-+CASES        = ["workload", "conflict_free", "backpressure", "clamp", "stress", "steep", "hysteresis",
-+                "backpressure_toggle"]
+-CASES        = ["workload", "conflict_free", "backpressure", "clamp", "stress", "steep", "anchor_wrap"]
++CASES        = ["workload", "conflict_free", "backpressure", "clamp", "stress", "steep", "anchor_wrap",
++                "hysteresis", "backpressure_toggle"]
  LEAD_CYCLES  = 8
  TAIL_CYCLES  = 6
  MAX_CYCLES   = 16000
@@ -335,7 +348,7 @@
  clamp                  Tiles reaching ``Y = B-1``, ``B+31`` and beyond,
                         ``X = -1``, ``-1.5``, ``2047.5`` and beyond, and
                         thresholds 0, 1, 3840 and 4095, with the bitmap stream
-@@ -94,13 +100,15 @@
+@@ -103,13 +109,15 @@
  1        Strobe count, 0 to 4
  2 to 9   Four pairs of strobe cycle and ``step_index``; unused pairs are 0
  10       Ready mode: 0 always high, 1 low in cycles ``a`` to ``b-1``,
@@ -353,17 +366,18 @@
  =======  ====================================================================
  
  In ready mode 2 the register ``s`` starts at ``a`` (16 bits, nonzero). In
-@@ -167,7 +175,8 @@
+@@ -177,8 +185,8 @@
  --------------------------
  
  The cases ``workload``, ``conflict_free``, ``backpressure``, ``clamp``,
--``stress`` and ``steep`` also hold the files of the issue controller bench.
-+``stress``, ``steep``, ``hysteresis`` and ``backpressure_toggle`` also hold
-+the files of the issue controller bench.
+-``stress``, ``steep`` and ``anchor_wrap`` also hold the files of the issue
+-controller bench.
++``stress``, ``steep``, ``anchor_wrap``, ``hysteresis`` and
++``backpressure_toggle`` also hold the files of the issue controller bench.
  Each has one band. Line ``i`` covers cycle ``n``, from eight cycles before
  the band start to six cycles after the band end. ``issue_in.hex`` holds the
  inputs of ``efg_issue`` as the registers show them before edge ``n``, and
-@@ -220,8 +229,9 @@
+@@ -231,9 +239,10 @@
  ``python3 tests/gen_cases.py`` regenerates every case, and
  ``python3 tests/gen_cases.py <name>`` one case. ``python3 model/efg_model.py
  tests/cases/<name>`` reruns the model on an existing folder and rewrites its
@@ -376,3 +390,4 @@
 +``efg_model.run_case`` runs any ``efg_model.Case``.
  ``python3 tests/gen_issue_cases.py`` rewrites the issue controller files
  from the case builders of ``tests/gen_cases.py``.
+ 

@@ -38,7 +38,7 @@ reason = "asynchronous resets, released through two-flop reset synchronizers"
 top      = "efg_issue_tb"
 files    = ["tb/efg_issue_tb.sv"]
 plusargs = ["+case=workload", "+case=conflict_free", "+case=backpressure", "+case=clamp", "+case=stress",
-            "+case=steep", "+case=starve"]
+            "+case=steep", "+case=anchor_wrap", "+case=starve"]
 
 # The main bench list holds twelve runs; the tile-set refill test runs here.
 [[extra_bench]]

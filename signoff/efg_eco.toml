@@ -55,6 +55,7 @@ plusargs = ["+case=workload +case_dir=$eco/src/tests/cases",
             "+case=clamp +case_dir=$eco/src/tests/cases",
             "+case=stress +case_dir=$eco/src/tests/cases",
             "+case=steep +case_dir=$eco/src/tests/cases",
+            "+case=anchor_wrap +case_dir=$eco/src/tests/cases",
             "+case=starve"]
 
 # The main bench list holds twelve runs; the tile-set refill test runs here.

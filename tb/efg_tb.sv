@@ -835,6 +835,12 @@ module efg_tb;
       apb_write(ADDR_STATUS, 32'h20, 1'b0, "STATUS clear of CLAMP_Y");
       apb_check(ADDR_STATUS, 32'h00, 32'h30, "STATUS after clearing CLAMP_Y");
     end
+
+    // rows past a base row of 65,504
+    if (name == "high_base") begin
+      apb_check(ADDR_ROWS_DONE, 32'(rows), 32'hFFFF, "ROWS_DONE after the strobe at base row 65,504");
+      apb_check(ADDR_STATUS, 32'(1 << BAND_ACTIVE), 32'(1 << BAND_ACTIVE), "STATUS while the band waits");
+    end
   endtask
 
   // ==========================================================================
@@ -1524,17 +1530,19 @@ module efg_tb;
       rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     $display("test %s, core_clk period %0.3f ns", test_name, core_period);
 
-    // Two runs take a second case, each case from its own power-up
+    // Two runs take two more cases, each case from its own power-up
     case (test_name)
-      "workload", "conflict_free", "latency", "backpressure", "restart":
+      "workload", "conflict_free", "latency", "backpressure", "restart", "anchor_wrap", "high_base":
         run_case(case_name);
       "clamp": begin
         run_case(case_name);
         run_case("steep");
+        run_case("anchor_wrap");
       end
       "base_rows": begin
         run_case(case_name);
         run_case("stress");
+        run_case("high_base");
       end
       "apb":        run_apb();
       "refill":     run_refill();

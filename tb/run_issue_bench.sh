@@ -16,6 +16,7 @@ runs=(
   "+case=clamp"
   "+case=stress"
   "+case=steep"
+  "+case=anchor_wrap"
   "+case=starve"
 )
 

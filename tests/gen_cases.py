@@ -6,6 +6,7 @@
 import os
 import random
 import sys
+from dataclasses import dataclass
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "model"))
@@ -64,6 +65,77 @@ def resident_edge(result, rows, occurrence=0):
 
 def band_start(result, number):
     return result.bands[number].start
+
+
+# =============================================================================
+# Cases that stop at a fixed cycle
+# =============================================================================
+
+@dataclass
+class FixedEndCase(model.Case):
+    end_cycle: int = 0
+
+
+def run_to_cycle(case, last_cycle):
+    # The model's own run ends once the block is idle, and a band whose rows
+    # never arrive stays active. This loop runs the same edges up to a fixed
+    # cycle instead, and gives figures only for the bands that gave a word.
+    if case.restart_beat:
+        raise model.ModelError("a case with a fixed end takes one bitmap")
+    efg = model.Efg(case)
+    strobes = dict(case.strobes)
+    ready = model.ready_pattern(case, last_cycle + 1)
+    beat_index = 0
+    words = []
+    trace = []
+    rows_done_edges = []
+    rows_done = 0
+    max_count = 0
+    for n in range(last_cycle + 1):
+        beat = None
+        if beat_index < len(case.beats):
+            last = beat_index % model.BEATS_PER_ROW == model.BEATS_PER_ROW - 1
+            beat = model.Beat(case.beats[beat_index], beat_index == 0, last, beat_index)
+        strobe = (strobes[n], n) if n in strobes else None
+
+        accepted, decision, popped, loaded = efg.clock(n, beat, strobe, ready[n])
+
+        # records
+        if accepted:
+            beat_index += 1
+        trace.append(decision.trace_word())
+        if efg.writer.rows_done != rows_done:
+            rows_done = efg.writer.rows_done
+            rows_done_edges.append((n, rows_done))
+        if loaded is not None:
+            band = efg.control.bands[loaded.band]
+            if band.first_output < 0:
+                band.first_output = n
+        if popped is not None:
+            words.append((n, popped))
+            band = efg.control.bands[popped.band]
+            if band.first_pop < 0:
+                band.first_pop = n
+            band.last_pop = n
+        max_count = max(max_count, efg.fifo.count())
+
+    return model.Result(words=words,
+                        trace=trace,
+                        bands=[band for band in efg.control.bands if band.first_pop >= 0],
+                        last_cycle=last_cycle,
+                        trace_end=last_cycle,
+                        clamp_x=efg.displacement.clamp_x,
+                        clamp_y=efg.displacement.clamp_y,
+                        overrun=efg.control.overrun,
+                        frame_error=efg.writer.frame_error,
+                        rows_done_edges=rows_done_edges,
+                        max_fifo_count=max_count)
+
+
+def run(case):
+    if isinstance(case, FixedEndCase):
+        return run_to_cycle(case, case.end_cycle)
+    return model.run_case(case)
 
 
 # =============================================================================
@@ -175,6 +247,17 @@ def clamp_tiles(rng):
     return words
 
 
+def wrap_tiles():
+    # Even tiles reach X = 2047 inside the tile and clamp there, so a group near
+    # their end is anchored at word 127, and the odd tile after them starts in word 0.
+    even = dict(x0=31394, ax=16197, bx=-3543, threshold=1500, y0=214, ay=2650, by=5374)
+    odd = dict(x0=17, ax=5820, bx=1620, threshold=1500, y0=309, ay=-773, by=6653)
+    words = []
+    for t in range(model.SET_WORDS // 2):
+        words += model.encode_tile(**(odd if t % 2 else even))
+    return words
+
+
 # =============================================================================
 # Cases
 # =============================================================================
@@ -274,6 +357,37 @@ def case_steep(rng):
     return case
 
 
+def case_high_base(rng):
+    rows = 40
+    base = 65504
+    stream_cycles = rows * model.BEATS_PER_ROW + 1000
+    case = FixedEndCase(tiles=identity_tiles(rng), beats=random_bitmap(rng, rows), end_cycle=stream_cycles)
+    probe = run(case)
+    case.strobes = [(resident_edge(probe, model.RESIDENT_ROWS) + 20, base)]
+
+    # Rows 32 to 39 are written once the base moves, and the band waits for its own rows.
+    probe = run(case)
+    case.end_cycle = resident_edge(probe, rows) + 40
+    probe = run(case)
+    if probe.words or probe.rows_done_edges[-1][1] != rows:
+        raise model.ModelError("the band at a high base row gave a word, or rows are missing")
+    return case
+
+
+def case_anchor_wrap(rng):
+    case = model.Case(tiles=wrap_tiles(), beats=random_bitmap(rng, 32))
+    probe = model.run_case(case)
+    case.strobes = [(resident_edge(probe, 32) + 20, 0)]
+
+    # Row 6 holds a group from mirror 27 anchored at word 127 that ends before word 0
+    probe = model.run_case(case)
+    wrapped = [word for word in probe.trace
+               if word >> 127 and (word >> 122) & 31 == 6 and (word >> 111) & 0x7FF == 27 and (word >> 107) & 15]
+    if len(wrapped) != 1 or (wrapped[0] >> 100) & 127 != 127 or (wrapped[0] >> 107) & 15 != 5:
+        raise model.ModelError("no group of row 6 anchored at word 127 stops before word 0")
+    return case
+
+
 CASES = [
     ("workload",            case_workload),
     ("conflict_free",       case_conflict_free),
@@ -285,6 +399,8 @@ CASES = [
     ("restart",             case_restart),
     ("stress",              case_stress),
     ("steep",               case_steep),
+    ("high_base",           case_high_base),
+    ("anchor_wrap",         case_anchor_wrap),
 ]
 
 
@@ -295,8 +411,9 @@ CASES = [
 def write_case(name, case):
     folder = os.path.join(CASES_DIR, name)
     os.makedirs(folder, exist_ok=True)
-    result = model.run_case(case)
-    model.write_hex(os.path.join(folder, "stim.hex"), model.stimulus_words(case, result), 8, HEADER)
+    result = run(case)
+    margin = 0 if isinstance(case, FixedEndCase) else 20
+    model.write_hex(os.path.join(folder, "stim.hex"), model.stimulus_words(case, result, margin), 8, HEADER)
     model.write_hex(os.path.join(folder, "tiles.hex"), case.tiles, 16, HEADER)
     model.write_hex(os.path.join(folder, "bitmap.hex"), case.beats, 8, HEADER)
     model.write_results(folder, result, HEADER)
