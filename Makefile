@@ -51,6 +51,7 @@ route_repair4: $(BUILD)/5_6_repair4.odb
 final:        $(BUILD)/6_final.odb
 gds:          $(BUILD)/6_final.gds
 views:        $(BUILD)/views/efg_slow.lib $(BUILD)/views/efg_typ.lib $(BUILD)/views/efg_fast.lib \
+              $(BUILD)/views/efg_shift_slow.lib $(BUILD)/views/efg_shift_typ.lib $(BUILD)/views/efg_shift_fast.lib \
               $(BUILD)/views/efg.lef $(BUILD)/views/efg.sdc
 
 # ----------------------------------------------------------------------------
@@ -116,7 +117,7 @@ $(BUILD)/hash/gds: FORCE
 	$(call hash,$@,$(SCRIPTS)/gds.py)
 
 $(BUILD)/hash/views: FORCE
-	$(call hash,$@,$(SDC_FUNC) $(SCRIPTS)/views.tcl)
+	$(call hash,$@,$(SDC_FUNC) $(SDC_SHIFT) $(SCRIPTS)/views.tcl)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -204,6 +205,11 @@ $(BUILD)/views/efg.lef $(BUILD)/views/efg.sdc: $(BUILD)/views/efg_typ.lib ;
 $(BUILD)/views/efg_%.lib: $(BUILD)/6_final.odb $(BUILD)/hash/views
 	$(call TIME,views_$*) env CORNER=$* $(OPENROAD) $(SCRIPTS)/views.tcl > $(LOG)/views_$*.log 2>&1 \
 	  || (tail -20 $(LOG)/views_$*.log; exit 1)
+
+# The shift model of a corner reads the SPEF of its func session.
+$(BUILD)/views/efg_shift_%.lib: $(BUILD)/views/efg_%.lib
+	$(call TIME,views_shift_$*) env CORNER=$* MODE=shift $(OPENROAD) $(SCRIPTS)/views.tcl > $(LOG)/views_shift_$*.log 2>&1 \
+	  || (tail -20 $(LOG)/views_shift_$*.log; exit 1)
 
 # Area of each unit with its module kept, for the spine regions
 unit-area: $(BUILD)/1_synth.v
@@ -359,6 +365,10 @@ eco-views: $(BUILD_ECO)/6_final.odb
 	pids=""; for corner in slow typ fast; do \
 	  ( env BUILD=$(BUILD_ECO) CORNER=$$corner $(OPENROAD) $(SCRIPTS)/views.tcl > $(ECO_LOG)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(ECO_LOG)/views_$$corner.log; exit 1; } ) & pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	pids=""; for corner in slow typ fast; do \
+	  ( env BUILD=$(BUILD_ECO) CORNER=$$corner MODE=shift $(OPENROAD) $(SCRIPTS)/views.tcl > $(ECO_LOG)/views_shift_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_LOG)/views_shift_$$corner.log; exit 1; } ) & pids="$$pids $$!"; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	for mode in func shift; do \
 	  env BUILD=$(BUILD_ECO) MODE=$$mode $(OPENROAD) $(SCRIPTS)/mode_sdc.tcl > $(ECO_LOG)/mode_sdc_$$mode.log 2>&1 \

@@ -148,31 +148,42 @@ those of the late change into build/handoff/efg_eco/. Each folder has a
 MANIFEST naming the run, the commit and a digest of each file. The views
 are given in the following table.
 
-========================  ========================================  ==============================
-View                      Made by                                   Per
-========================  ========================================  ==============================
-REVISION.gds              gds.py, from the final database with the  revision
-                          SRAM layouts merged
-REVISION.lef              write_abstract_lef in the typical         revision
-                          session
-REVISION_CORNER.lib       write_timing_model, one session per       corner: slow (1.08 V, 125 C),
-                          corner with only its libraries, from the  typ (1.2 V, 25 C), fast (1.32
-                          func SDC without its driving cells        V, cells at -40 C, SRAMs at
-                                                                    -55 C)
-REVISION.v, _pg.v         final.tcl, without and with supplies      revision
-REVISION_CORNER.spef      the kit's extraction rules and cut        corner
-                          resistances, as sign-off extracts, one
-                          model for all corners
-REVISION_MODE.sdc         mode_sdc.tcl, the project's SDC with its  mode: func, shift
-                          port budgets resolved
-========================  ========================================  ==============================
+==========================  ========================================  ==============================
+View                        Made by                                   Per
+==========================  ========================================  ==============================
+REVISION.gds                gds.py, from the final database with the  revision
+                            SRAM layouts merged
+REVISION.lef                write_abstract_lef in the typical         revision
+                            session
+REVISION_CORNER.lib         write_timing_model, one session per       corner: slow (1.08 V, 125 C),
+                            corner with only its libraries, from the  typ (1.2 V, 25 C), fast (1.32
+                            func SDC without its driving cells        V, cells at -40 C, SRAMs at
+                                                                      -55 C)
+REVISION_shift_CORNER.lib   write_timing_model, one session per       corner, as above
+                            corner, from the shift SDC without its
+                            driving cells and the func session's
+                            SPEF
+REVISION.v, _pg.v           final.tcl, without and with supplies      revision
+REVISION_CORNER.spef        the kit's extraction rules and cut        corner
+                            resistances, as sign-off extracts, one
+                            model for all corners
+REVISION_MODE.sdc           mode_sdc.tcl, the project's SDC with its  mode: func, shift
+                            port budgets resolved
+==========================  ========================================  ==============================
+
+The func models give ``scan_out`` no arc, because ``scan_en`` is 0 there and
+each ``scan_out`` is gated by it. The shift models time the chains at the
+shift constraints (section 4), with a clock-to-output arc at every
+``scan_out``. Both modes hold ``scan_en`` constant by case analysis, so
+neither model has a check at ``scan_en``.
 
 Sign-off judges the GDS, the final netlist and database, and the block's
 own timing at each corner with its own extraction. It does not judge the
 Liberty models against the layout, the LEF abstract, the SPEF files written
 for the chip, or the resolved SDC. Those views were checked only as far as
-views.tcl does (every port in the model, setup and hold arcs present,
-TopMetal1 supply pins in the LEF). The extraction rules hold one model;
+views.tcl does (every port in the model, setup and hold arcs present, a
+clock-to-output arc at ``scan_out`` in the shift models, TopMetal1 supply
+pins in the LEF). The extraction rules hold one model;
 views.tcl scales its capacitance by 1.12 for the slow SPEF and model and
 by 0.88 for the fast ones, as sign-off does for its corners (typical as
 extracted), from commit 6fe4439 on. The views of run r19 were

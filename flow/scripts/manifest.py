@@ -16,7 +16,9 @@ files = [
     (os.path.join(build, "6_final_pg.v"), f"{revision}_pg.v", "netlist with supplies"),
 ]
 for corner in ("slow", "typ", "fast"):
-    files.append((os.path.join(views, f"efg_{corner}.lib"), f"{revision}_{corner}.lib", f"timing model, {corner}"))
+    files.append((os.path.join(views, f"efg_{corner}.lib"), f"{revision}_{corner}.lib", f"timing model, func, {corner}"))
+    files.append((os.path.join(views, f"efg_shift_{corner}.lib"), f"{revision}_shift_{corner}.lib",
+                  f"timing model, shift, {corner}"))
     files.append((os.path.join(views, f"efg_{corner}.spef"), f"{revision}_{corner}.spef", f"parasitics, {corner}"))
 for mode in ("func", "shift"):
     files.append((os.path.join(views, f"efg_{mode}.sdc"), f"{revision}_{mode}.sdc", f"constraints, {mode}"))
@@ -35,11 +37,11 @@ lines = [f"revision  {revision}",
          f"run       {os.environ.get('RUN_NAME', 'unnamed')}",
          f"database  {os.path.join(build, '6_final.odb')}",
          "",
-         f"{'file':28s} {'sha256':16s} contents"]
+         f"{'file':32s} {'sha256':16s} contents"]
 for source, name, contents in files:
     shutil.copyfile(source, os.path.join(target, name))
     digest = hashlib.sha256(open(source, "rb").read()).hexdigest()[:16]
-    lines.append(f"{name:28s} {digest} {contents}")
+    lines.append(f"{name:32s} {digest} {contents}")
 with open(os.path.join(target, "MANIFEST"), "w") as manifest:
     manifest.write("# Written by flow/scripts/manifest.py\n" + "\n".join(lines) + "\n")
 print("\n".join(lines))
