@@ -332,7 +332,7 @@ clean:
 
 FORCE:
 
-# Any OpenROAD or KLayout script with the flow's settings, by hand
+# Any OpenROAD or KLayout script with the flow's settings
 run-script:
 	$(OPENROAD) $(SCRIPT)
 

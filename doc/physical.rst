@@ -453,7 +453,10 @@ the SRAMs 0.5 to 1.0 ns before the mean of the flops. A buffer is added
 ahead of each clock gate whose flops arrive more than 0.08 ns ahead of the
 free flops. A leaf of more than seven sinks gets a second driver by its far
 sinks, and an inner tree net of more than seven (the builder gives the root
-buffer of each gated branch 16) gets one beside its first driver. At
+buffer of each gated branch 16) gets one beside its first driver. Then a
+flop that the builder hung on an inner tree net, more than 0.2 ns ahead of
+the mean, gets a leaf buffer of its own, and a buf_8 above leaves more than
+0.2 ns behind the mean becomes a buf_16. At
 global route in run r19 the core_clk insertion delay is 2.09 to 2.57 ns,
 the skew at the flops 0.475 ns and at the port registers 0.205 ns, and the
 SRAM clock pins lead by 0.58 to 0.92 ns.

@@ -65,7 +65,7 @@ about the same ratio, so the slow limit with a margin covers them.
 3. Run r21b: trials of the third and fourth passes
 ==================================================
 
-The passes were tried by hand (``make run-script``) on the r21 database
+The passes were tried outside the flow (``make run-script``) on the r21 database
 in a second copy, each from the checkpoint named in the table. Figures
 are the flow's, on the kit's extraction at sign-off's factors, after
 routing:

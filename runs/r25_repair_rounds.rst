@@ -60,7 +60,7 @@ agrees with the trial on a small block recorded for run r23 (section 4).
   the SRAM pins over their limits on the extraction and size up the cells
   over their capacitance limit (REPAIR_MACRO_PINS, REPAIR_RESIZE_EXTRACTED);
   up to release 1.1 that started at the third pass. FINAL_SOURCE is
-  5_5_repair3.odb. The fourth pass's rule stays for use by hand.
+  5_5_repair3.odb. The fourth pass's rule stays for use outside the flow.
 * ``make signoff`` starts the late change's chain as soon as the base's
   final database is made, beside the base's GDS, views and own checks,
   instead of after them.
@@ -83,7 +83,7 @@ not on the net. That approximation is left in.
 3. Trial of the first pass
 ==========================
 
-The first pass of commit f25fea9 ran by hand (``make run-script``) on a
+The first pass of commit f25fea9 ran outside the flow (``make run-script``) on a
 copy of run r24's routed database and extraction at 14 threads, in a
 folder of its own. Run r25's routed database is the same (section 4), so
 the trial is run r25's first pass; its rounds and after figures came out

@@ -42,7 +42,7 @@ Run r25 (runs/r25_repair_rounds.rst) left three facts about the time of
     capacitance limit (route_repair_again.tcl, stage_figures). The flow's
     extraction has read setup 0.17 to 0.18 ns below sign-off's on the same
     database: -0.009 against +0.162 ns in run r24, -0.068 against
-    +0.107 ns in run r25. The rule was tried by hand on run r25's second
+    +0.107 ns in run r25. The rule was tried outside the flow on run r25's second
     pass (-0.068 ns, no slew or capacitance miss): it wrote the pass's
     output in 71 s.
   * The first detailed_route call of the route stage and of each repair
@@ -139,7 +139,7 @@ the router's checker runs on the patched database, where every wire is a
 regular one, in a session of its own, over the changed nets' pins and
 20 um. A marker on a changed net becomes a blockage on its layer, 0.3 um
 wider, and the changed nets are routed again with every blockage so far,
-up to three times. On run r26's base database (by hand, in a scratch
+up to three times. On run r26's base database (outside the flow, in a scratch
 folder) the first check found that one marker, and the check after one
 route with its blockage found none. A first version ran the checker twice
 in the eco.tcl session; the second check read the wires of the first and
@@ -339,7 +339,7 @@ cells in placement, or a lower placement density there) and judge it on
 the same per-iteration markers and the iterations' CPU over elapsed time.
 That was not run through routing.
 
-One placement-stage probe was run by hand after run r26 (global_place.tcl
+One placement-stage probe was run outside the flow after run r26 (global_place.tcl
 and place.tcl through ``make run-script`` on r26's power-grid database, in
 a scratch folder, with PLACE_DENSITY 0.55 in place of 0.60; not
 committed). Against r26's placed database, the five 50 um squares around

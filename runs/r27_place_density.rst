@@ -24,7 +24,7 @@ placed database.
 2. Probes at placement and global route
 =======================================
 
-Each probe below ran by hand on run r26's databases, in scratch folders,
+Each probe below ran outside the flow on run r26's databases, in scratch folders,
 on two to four cores beside nothing else of weight; none is committed.
 Pins are the signal pins of standard cells by the 50 um square of the
 cell's origin (placed databases).
@@ -257,7 +257,7 @@ latency of the rising edge at the flops, slow corner) read 0.465 ns after
 the tree on placement estimates (r26: 0.487 ns), 0.519 ns at global
 route (r26: 0.476 ns) and 0.626 ns on the routed extraction (r26:
 0.486 ns). The tree has 1,964 cells against r26's 1,759. On r27's last
-database with the slow extraction (by hand, not committed), the earliest
+database with the slow extraction (outside the flow, not committed), the earliest
 flops are six entries of the displacement unit's back queue
 (u_displacement.back_entry[181], [308], [362], [201], [218] and [448])
 and u_issue.group_block[134], at 2.006 to 2.055 ns; the next flop is at
@@ -279,7 +279,7 @@ routed design must lie within two points. Every other group passed
 (macro orientation, keep-outs, spine regions, spare islands, pin sides,
 layers, scan flops and chains, clock tree). Sign-off's figure is 54.06%.
 The cell area grew by 10,299 um2 against r26: by category of instance
-name (a script by hand, not committed; r26 to r27), clock tree cells 41,401 to 47,381 um2 (+128 cells),
+name (a script outside the flow, not committed; r26 to r27), clock tree cells 41,401 to 47,381 um2 (+128 cells),
 hold cells 13,737 to 16,052 um2 (+141), repair rebuffers 8,947 to
 11,137 um2 (+255), logic cells 746,076 to 747,326 um2, diodes 16,841 to
 17,179 um2; placement buffers, slew and load buffers and the pin buffers
@@ -314,7 +314,7 @@ time and meet both targets, not run:
 10. Checks beside the run
 =========================
 
-On the fifteenth core, by hand, none committed but where stated:
+On the fifteenth core, outside the flow, none committed but where stated:
 
 * ``.ci/run`` in a clean clone of commit 7d7b52e with an empty HOME:
   passed.

@@ -28,7 +28,8 @@ r26, global routing at sign-off's corner factors, in
 r26_grt_corner_factors.rst, and run r27, placement at density 0.55, in
 r27_place_density.rst, runs r28 and r29 in r28_clock_balance.rst, and
 runs r30 and r31, the south of the spine spread at global placement, in
-r30_south_spread.rst. From r20 the
+r30_south_spread.rst, and runs r32 and r33, the two RTL mends and the
+clock tree's outliers, in r33_rtl_mends.rst. From r20 the
 estimates use layer values fitted to the kit's extraction, so the grt rows
 before and after r20 do not compare directly.
 The r16 row gives sign-off's figures on the routed database (setup at slow
@@ -112,6 +113,15 @@ r30   (sign-off, base; register skew 0.403 ns)    signoff    +0.242   0.0       
 r30   (late change: eco.tcl stopped, reset net)   eco        --       --         --        --        --     --            --
 r31   Reset tree, freed held nets (base as r30)   signoff    +0.242   0.0        +0.081    0         0      914,862 um2   --
 r31   (late change, sign-off, same make)          signoff    +0.255   0.0        +0.081    0         0      914,862 um2   --
+r32   RTL mends (tree stage, skew 0.556 ns)       cts        +0.052   0.0        +0.043    --        --     --            --
+r32   (global route; stopped in the route stage)  grt        -0.150   -0.377     +0.031    0         --     --            --
+r33   Tree outliers mended (placed)               place      +0.005   0.0        -0.431    --        --     823,010 um2   56,612
+r33   (tree stage, skew 0.396 ns)                 cts        +0.052   0.0        +0.043    --        --     --            --
+r33   (global route)                              grt        -0.234   -0.412     +0.031    0         --     --            --
+r33   Routed (before the passes)                  route      -0.228   -1.055     -0.024    0         0      --            --
+r33   Pass 2 (pass 3 skipped)                     route      -0.063   -0.128     +0.050    0         0      --            --
+r33   (sign-off, base; register skew 0.463 ns)    signoff    +0.072   0.0        +0.079    0         0      927,249 um2   --
+r33   (late change, sign-off, same make)          signoff    +0.072   0.0        +0.079    0         0      927,249 um2   --
 ====  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
 
 The r19b and r20c rows give the repair stage's figures on its own
