@@ -34,7 +34,7 @@ LOG           = $(BUILD)/logs
 REPORTS       = $(BUILD)/reports
 TIME          = /usr/bin/env time -f "%e s, %M kB" -o $(LOG)/$(1).time
 
-.PHONY: script-checks eco-synth eco-views eco-signoff-run handoff unit-area run-klayout signoff signoff-run check-final xcheck-synth run-script synth floorplan pdn global_place place cts global_route route route_repair route_repair2 route_repair3 route_repair4 ci-flow ci-checks early check-floorplan negative-checks test clean FORCE
+.PHONY: script-checks faults eco-synth eco-views eco-signoff-run handoff unit-area run-klayout signoff signoff-run check-final xcheck-synth run-script synth floorplan pdn global_place place cts global_route route route_repair route_repair2 route_repair3 route_repair4 ci-flow ci-checks early check-floorplan negative-checks test clean FORCE
 
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_1_floorplan.odb
@@ -286,6 +286,11 @@ test:
 	$(MAKE) negative-checks
 	$(MAKE) xcheck-synth gate-sims-3_2_place
 	$(MAKE) script-checks
+	$(MAKE) faults
+
+# The top testbench against the one-line RTL faults of tb/faults.tsv
+faults:
+	python3 tb/run_faults.py
 
 # spef_merge.py and the third pass's stage_figures on good and bad inputs
 script-checks:

@@ -19,7 +19,7 @@
    int          errors          = 0;
    int unsigned seed            = 1;
    logic [31:0] rng_state       = 32'h1234_5678;
-@@ -482,6 +484,12 @@
+@@ -499,6 +501,12 @@
      end else if (ready_mode == 2) begin
        mf_ready = ready_lfsr[0] || cycle >= ready_b;
        ready_lfsr = (ready_lfsr >> 1) ^ (ready_lfsr[0] ? 16'hB400 : 16'h0000);
@@ -32,7 +32,7 @@
      end else begin
        mf_ready = 1'b1;
      end
-@@ -737,7 +745,7 @@
+@@ -755,7 +763,7 @@
      longint end_cycle;
      logic [31:0] status;
  
@@ -41,7 +41,7 @@
      file = $fopen({folder, "stim.hex"}, "r");
      if (file == 0) begin
        fail($sformatf("case %s not found", folder));
-@@ -752,7 +760,8 @@
+@@ -770,7 +778,8 @@
      strobes      = int'(stim[1]);
      end_cycle    = longint'(stim[13]);
      expect_count = int'(stim[14]);
@@ -51,7 +51,7 @@
        fail($sformatf("case %s is larger than the bench holds", name));
        return;
      end
-@@ -1526,14 +1535,20 @@
+@@ -1558,14 +1567,20 @@
        test_name = "workload";
      if (!$value$plusargs("case=%s", case_name))
        case_name = test_name;
@@ -230,7 +230,7 @@
  
  The other runs build their own tile set (no clamps, slopes of both signs)
  and a random bitmap, and compare each word in order with mirror states
-@@ -57,7 +59,8 @@
+@@ -62,7 +64,8 @@
  ``+test=workload``                                 Case ``workload``; prints ``row_overhead_pct``
  ``+test=conflict_free``                            Case ``conflict_free``; prints ``conflict_free_extra_cycles``
  ``+test=latency``                                  Case ``latency``; prints ``first_state_cycles``
@@ -240,7 +240,7 @@
  ``+test=clamp``                                    Case ``clamp``, then CLAMP_X and CLAMP_Y set, kept by a write
                                                     of 0 and cleared one at a time by W1C, then cases ``steep``
                                                     and ``anchor_wrap`` (a window at word 127)
-@@ -195,6 +198,16 @@
+@@ -204,6 +207,16 @@
  off for this case, because the displacement unit keeps that promise in the
  block and the case breaks it on purpose.
  

@@ -193,6 +193,7 @@ module efg_tb;
   bit          apb_done        = 1'b0;
   bit          apb_running     = 1'b0;
   bit          apb_stop        = 1'b0;
+  int          apb_waits       = -1;
 
   // ==========================================================================
   // Messages and verdict
@@ -323,6 +324,22 @@ module efg_tb;
       out_waiting_word = {mf_band_end, mf_row_end, mf_states};
     end else begin
       out_waiting = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // APB-side sampling
+  // ==========================================================================
+  // The APB outputs hold their reset value of 0 while apb_presetn is low
+  // (interface document, sections 2.1 and 3.2).
+  always @(negedge apb_pclk) begin
+    if (reset_checks && !apb_presetn) begin
+      if (apb_pready !== 1'b0)
+        fail($sformatf("apb_pready %b during APB reset, expected 0", apb_pready));
+      if (apb_pslverr !== 1'b0)
+        fail($sformatf("apb_pslverr %b during APB reset, expected 0", apb_pslverr));
+      if (apb_prdata !== 32'h0)
+        fail($sformatf("apb_prdata 0x%08h during APB reset, expected 0", apb_prdata));
     end
   end
 
@@ -584,8 +601,9 @@ module efg_tb;
       waits++;
       @(negedge apb_pclk);
     end
-    rdata  = apb_prdata;
-    slverr = apb_pslverr;
+    rdata     = apb_prdata;
+    slverr    = apb_pslverr;
+    apb_waits = waits;
     if (apb_abort) begin
       apb_psel    = 1'b0;
       apb_penable = 1'b0;
@@ -1396,12 +1414,26 @@ module efg_tb;
       #(RESET_NS);
       apb_presetn = 1'b1;
 
-      // access in the first cycle after the synchronizer's two edges
+      // First access in the first cycle after the synchronizer's two edges,
+      // so that its set-up phase is sampled at the release edge. There a
+      // local access ends with no wait state, and a core-side access after
+      // 7 or 8 (interface document, section 7.1), because the APB side
+      // sees the core's reset level only two edges after the release. Odd
+      // trials start with a STATUS read, even ones with TILE_ADDR.
       @(posedge apb_pclk);
       @(posedge apb_pclk);
       #(DRIVE_DELAY);
       apb_aligned_at = $realtime;
-      apb_check(ADDR_TILE_ADDR, 32'h0, 32'h1FF, $sformatf("TILE_ADDR first after APB reset %0d", n));
+      if (n % 2 == 1) begin
+        apb_check(ADDR_STATUS, 32'(1 << ACTIVE_SET), 32'h0C, $sformatf("STATUS first after APB reset %0d", n));
+        if (apb_waits != 7 && apb_waits != 8)
+          fail($sformatf("STATUS read set up at the release of APB reset %0d took %0d wait states, expected 7 or 8",
+                         n, apb_waits));
+      end
+      apb_check(ADDR_TILE_ADDR, 32'h0, 32'h1FF, $sformatf("TILE_ADDR after APB reset %0d", n));
+      if (n % 2 == 0 && apb_waits != 0)
+        fail($sformatf("TILE_ADDR read set up at the release of APB reset %0d took %0d wait states, expected 0",
+                       n, apb_waits));
       apb_check(ADDR_TILE_LO, 32'h0, 32'hFFFF_FFFF, "TILE_LO after APB reset");
       apb_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after APB reset");
       apb_write(ADDR_TILE_ADDR, 32'(100 + n), 1'b0, "TILE_ADDR after APB reset");

@@ -6,6 +6,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${TB_BUILD:-build/tb}
+rtl=${TB_RTL:-rtl}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 period=8.695
@@ -32,7 +33,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   -DFUNCTIONAL --top-module efg_tb -Mdir $build/obj -o efg_tb \
   $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v \
-  rtl/efg_pkg.sv $(ls rtl/*.sv | grep -v efg_pkg.sv) tb/efg_tb.sv > $build/build.log 2>&1
+  $rtl/efg_pkg.sv $(ls $rtl/*.sv | grep -v efg_pkg.sv) tb/efg_tb.sv > $build/build.log 2>&1
 if [ ! -x $build/obj/efg_tb ]; then
   grep -m 5 "%Error" $build/build.log
   echo "0 passed, ${#runs[@]} failed (the bench did not build, see $build/build.log)"

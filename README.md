@@ -89,8 +89,12 @@ constraints that match nothing, illegal macros, unconnected supplies), the
 early sign-off on the placed database, the floorplan, spare island and scan
 check on the placed database, the spare, port-buffer and island checks on
 deliberately broken copies of it (`make negative-checks`, each must fail),
-and the gate-level scan shift and four-state reset simulations of the
-placed netlist with their deliberately broken inputs. `.ci/run` calls it.
+the gate-level scan shift and four-state reset simulations of the
+placed netlist with their deliberately broken inputs, the checks of two
+flow scripts on good and bad inputs (`make script-checks`), and the top
+testbench on copies of the RTL with each one-line fault of tb/faults.tsv,
+every one of which must be caught (`make faults`, tb/README.rst, section
+6.1). `.ci/run` calls it.
 
 `make signoff` builds the routed database of the base revision with its
 spare islands and its three repair passes on the routed wires, each
