@@ -29,7 +29,9 @@ r26_grt_corner_factors.rst, and run r27, placement at density 0.55, in
 r27_place_density.rst, runs r28 and r29 in r28_clock_balance.rst, and
 runs r30 and r31, the south of the spine spread at global placement, in
 r30_south_spread.rst, and runs r32 and r33, the two RTL mends and the
-clock tree's outliers, in r33_rtl_mends.rst. From r20 the
+clock tree's outliers, in r33_rtl_mends.rst, and run r34, the APB reset
+checks of the testbench on the design of r33, in r34_apb_checks.rst. From
+r20 the
 estimates use layer values fitted to the kit's extraction, so the grt rows
 before and after r20 do not compare directly.
 The r16 row gives sign-off's figures on the routed database (setup at slow
@@ -122,6 +124,8 @@ r33   Routed (before the passes)                  route      -0.228   -1.055    
 r33   Pass 2 (pass 3 skipped)                     route      -0.063   -0.128     +0.050    0         0      --            --
 r33   (sign-off, base; register skew 0.463 ns)    signoff    +0.072   0.0        +0.079    0         0      927,249 um2   --
 r33   (late change, sign-off, same make)          signoff    +0.072   0.0        +0.079    0         0      927,249 um2   --
+r34   APB reset checks (bench; design as r33)     signoff    +0.072   0.0        +0.079    0         0      927,249 um2   --
+r34   (late change, sign-off, same make)          signoff    +0.072   0.0        +0.079    0         0      927,249 um2   --
 ====  ==========================================  =========  =======  =========  ========  ========  =====  ============  ======
 
 The r19b and r20c rows give the repair stage's figures on its own

@@ -16,7 +16,7 @@ and OpenROAD Tcl flow.
 
 ![Final layout of run r33](runs/layout.png)
 
-The picture shows the final GDS of the base of run r33 (Metal2 to Metal5 and
+The picture shows the final GDS of the base of run r33, which run r34 built again with the same figures (Metal2 to Metal5 and
 TopMetal1), drawn by `make layout-picture`: the ten SRAMs in two columns
 along the west and east edges, the read channels between their bands, the
 logic in the spine between the columns, and the 110 spare islands
@@ -27,26 +27,28 @@ region, with two beside the FIFO count register.
 ## Targets and results
 
 Both revisions of the design as it now stands are **signed off** by run
-r33 (runs/r33_rtl_mends.rst): `make final` built the base at commit
-bd43214 in a clone that started empty, and `make signoff` in the same
-clone at commit 473b9be, which changes no stage up to the final database,
-built the rest. In it `signoff run signoff/efg.toml --record` ended in
+r34 (runs/r34_apb_checks.rst), on the testbench as it now stands: `make
+final` built the base at commit 68af2ce in a clone that started empty, and
+`make signoff` in the same clone at commit 793645f, which changes only the
+testbench and its scripts, built the rest. Every figure of the run equals
+run r33's (runs/r33_rtl_mends.rst), which built the same design on the
+testbench before 793645f. In r34 `signoff run signoff/efg.toml --record` ended in
 SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels, faults and
 record not applicable, the lock because the clone has no locked copy
 beside it), and `signoff run signoff/efg_eco.toml --record` in SIGNOFF PASS (29 checks pass, the frozen check among them: the late change changes no cell, no placement, no clock tree and no base layer of the base).
-signoff/pending is empty. `signoff run --release` was not run on r33, so
-it is not a release.
+signoff/pending is empty. `signoff run --release` was not run on r33 or
+r34, so the design is not a release.
 
 **Release 1.1** is commit 9b72bce (release run r24,
 runs/r24_release_1_1.rst), signed off with `signoff run --release` on both
 revisions. Its RTL has the two defects that commit 4a0478d mends (Status,
-below). Its base figures stand beside r33's for comparison.
+below). Its base figures stand beside r34's for comparison.
 
-The figures come from run r33's sign-off reports and the flow's own checks
-of its final database; sign-off's recorded figures are in
-runs/r33_signoff.csv.
+The figures come from run r34's sign-off reports and the flow's own checks
+of its final database; sign-off's recorded figures, equal in r33 and r34,
+are in runs/r33_signoff.csv.
 
-| Target | Specification | Base `efg` (run r33) | Late change `efg_eco` (on r33) | Base, release 1.1 (run r24) |
+| Target | Specification | Base `efg` (run r34) | Late change `efg_eco` (on r34) | Base, release 1.1 (run r24) |
 |---|---|---|---|---|
 | Setup, core_clk | 8.695 ns at slow, 5% OCV, extracted | +0.072 ns at slow; +1.335 ns typical, +1.843 ns fast | +0.072 ns at slow; +1.336 ns typical, +1.847 ns fast | +0.162 ns at slow |
 | Hold | 50 ps uncertainty, every corner | +0.233 ns slow, +0.165 ns typical, +0.079 ns fast | +0.233 / +0.165 / +0.079 ns | +0.078 ns fast |
@@ -74,7 +76,7 @@ runs/r33_signoff.csv.
 | Scan | 8 chains, lockup latch at the clock change | 8 chains of 696 or 697 flops, 110 spare flops among them; shift simulation passes on the final netlist | same chains, its own list; passes | 696 or 697 |
 | Four-state reset | no control output unknown | passes on the final netlist | passes | passes |
 | Stop thresholds | 5 to 8 free, mf_ready low and toggling, resume at 8 | (base rule) | pass on the final netlist, broken inputs fail | -- |
-| Coverage | 90% lines and branches | 97.8% lines, 95.9% branches | 97.9% lines, 95.9% branches | 97.8 / 95.9% |
+| Coverage | 90% lines and branches | 98.3% lines, 96.2% branches | 98.3% lines, 96.3% branches | 97.8 / 95.9% |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), 20 of 20 | 29 of 30 (96.7%), 20 of 20 | 28 of 30, 20 of 20 |
 
 ## Test command
@@ -125,8 +127,11 @@ r31's (commit e1365ab): 3 h 10 min on this project's machine (15 cores,
 47 GB, the make pinned to 14 of them), with both revisions signed off in
 that make, about 5 h 3 min to 5 h 16 min scaled to a machine that routes
 1.66 times slower (runs/r30_south_spread.rst, section 9).
-Run r33 was not one make from an empty clone, and its route stage and
-repair passes took longer than r31's (runs/r33_rtl_mends.rst, section 4).
+Run r34 was `make final` and then `make signoff` in one clone that
+started empty, 2 h 46 min together on the machine of that run, on which
+every stage ran faster than in run r33 for the same result
+(runs/r34_apb_checks.rst, section 3); no scale to a slower machine was
+measured for it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make global_route`, `make route`, `make route_repair` (the first repair
@@ -190,19 +195,26 @@ run r32 before the step), and both revisions' views with the shift-mode
 models. Both revisions ended in SIGNOFF PASS in one `make signoff`, which
 took over the base's final database from the `make final` before it in
 the same clone. The base's setup margin at slow is +0.072 ns, against
-+0.162 ns for release 1.1 and +0.242 ns for run r30.
++0.162 ns for release 1.1 and +0.242 ns for run r30. **Run r34** built the
+same design again from an empty clone and signed both revisions off on the
+testbench of commit 793645f, whose APB reset checks and core-side access
+at the release of the APB reset catch two one-line faults of `efg_apb`
+that the bench before it missed (tb/README.rst, section 6.1); every figure
+equals r33's.
 
 Open:
 
-* `signoff run --release` was not run on run r33, so the current design
-  is not a release; release 1.1 stays commit 9b72bce.
-* Run r33 was not one make from an empty clone, so the five-hour target
-  was not measured on the current flow. Its route stage (3,497 s) and its
-  first two passes (2,488 s and 1,874 s) took longer than run r31's
-  (2,840, 1,265 and 899 s), partly on one core, on router markers inside
-  the spread box and just east of it (x 1,615 to 1,635 um, y 490 to
-  500 um); with the other stages at r31's times, one make would take about 4 h
-here and over six hours scaled (runs/r33_rtl_mends.rst, section 4).
+* `signoff run --release` was not run on runs r33 and r34, so the current
+  design is not a release; release 1.1 stays commit 9b72bce.
+* The five-hour target was not judged on the current flow. Run r34 was
+  `make final` and then `make signoff` in one clone that started empty,
+  2 h 46 min together, on a machine on which every stage ran faster than
+  in run r33 for the same result (synthesis 35 s against 70 s, route
+  2,613 s against 3,497 s); no scale to a slower machine was measured for
+  it (runs/r34_apb_checks.rst, section 3). In run r33 the route stage and
+  the first two passes spent long stretches on one core, on router
+  markers inside the spread box and just east of it (x 1,615 to 1,635 um,
+  y 490 to 500 um; runs/r33_rtl_mends.rst, section 4).
 * Global routing put 566 hold buffers into run r33's design where run
   r30's put 303. The cause has not been looked into.
 * The spread box (PLACE_SPREAD_AREAS) is in die coordinates, fitted to
